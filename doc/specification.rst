@@ -1,0 +1,377 @@
+=====================================
+fpe_encoder specification
+=====================================
+
+``fpe_encoder`` is one eye's foveated downsample-and-pack link encoder of the
+headset display bridge. It takes 3840 x 3840 frames at two 30-bit RGB pixels a
+cycle, keeps full resolution inside the fovea, filters and decimates the
+periphery 2:1 or 4:1 in both directions, packs the kept pixels into 2,048-pixel
+packed lines, and compresses each packed line into a bit budget for the link
+layer. It is built in ASAP7 as one flat hard block, and the bridge places it
+twice.
+
+A 3840-pixel line is 1,920 beats, so at 1.06 GHz a line takes 1.81 us against
+the 2.17 us that 120 Hz allows. The compressor codes two pixels a cycle, so a
+full packed line takes exactly 1,024 cycles. With an all-fovea frame the packed
+pixel rate equals the input rate, so nothing after the input may add an idle
+cycle per line or per frame.
+
+This document is the reference for the RTL, the reference model
+(``model/fpe_model.py``) and the testbench. Port timing, handshakes, resets and
+registers are in :doc:`interface`.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+     - Notes
+   * - ``clk_core``
+     - clock port
+     - 943 ps (1.06 GHz)
+     - datapath and configuration registers
+   * - ``clk_reg``
+     - clock port
+     - 8 ns (125 MHz)
+     - register port, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - reset port
+     - active low
+     - asserted asynchronously, released through ``fpe_reset_sync`` in ``clk_core``
+   * - ``rst_reg_n``
+     - reset port
+     - active low
+     - the same for ``clk_reg``
+   * - ``func``
+     - mode
+     -
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - mode
+     - both clocks 5 ns (200 MHz)
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and
+nets and 10% on the SRAMs, whose only view is typical.
+
+ASAP7 scan flops have no asynchronous reset, so every register except the two
+reset synchronizers has a synchronous reset or none. The synchronizer outputs
+follow their reset pins while ``scan_mode`` is 1.
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+     - Rate
+   * - ``fpe_input_port``
+     - port registers, skid buffer, line and frame tracking, gaze capture
+     - 2 px/cycle
+   * - ``fpe_zone_map``
+     - ring and factor of each pixel, computed incrementally along the line
+     - per beat
+   * - ``fpe_row_filter``
+     - 6-tap polyphase row pass, one 30-bit value per beat, 18 multipliers
+     - 1 value/cycle
+   * - ``fpe_line_store``
+     - three line stores in six SRAMs
+     - 1 value/cycle
+   * - ``fpe_column_filter``
+     - 4-tap column pass and grid selection, 12 multipliers
+     - up to 1 px/cycle
+   * - ``fpe_fovea_delay``
+     - delays the raw pixels by the periphery path's latency
+     - 2 px/cycle
+   * - ``fpe_line_packer``
+     - packs kept pixels into 128-bit words, two-line ring over four SRAMs
+     - up to 2 px/cycle
+   * - ``fpe_block_compressor``
+     - 8-pixel blocks, ``NUM_QUANTIZERS`` instances of ``fpe_trial_quantizer``
+     - 2 px/cycle
+   * - ``fpe_rate_controller``
+     - chooses each block's candidate from the bits spent
+     - 1 block/4 cycles
+   * - ``fpe_bit_packer``
+     - variable-length codes into 64-bit words, ``enc_`` port
+     - 1 word/cycle
+   * - ``fpe_reg_port``, ``fpe_reg_file``
+     - handshake and synchronizers, configuration registers and frame snapshots
+     -
+   * - ``fpe_sram_256x128``, ``fpe_clock_gate``, ``fpe_sync``, ``fpe_reset_sync``
+     - wrappers of ``fakeram_256x128``, ``ICGx1_ASAP7_75t_R`` and the synchronizer flops
+     -
+
+``NUM_QUANTIZERS`` (2 to 6) is the sizing parameter of the design.
+
+Pixels and frames
+=================
+
+``s_axis_tdata`` carries the left pixel (even x) in bits 29:0 and the right pixel
+(odd x) in bits 59:30. Each pixel is R, G and B of 10 bits, R at the top (bits
+29:20 of the left pixel). Bits 63:60 are ignored. ``s_axis_tlast`` marks the last
+beat of a line and ``s_axis_tuser`` the first beat of a frame.
+
+A line has an even number of pixels, at most 3,840, and every line of a frame has
+the same length. Beats past the 1,920th of a line are dropped up to its TLAST. A
+frame has ``FRAME_LINES`` lines (default 3,840). It ends at the TLAST of its last
+line, or earlier at the next TUSER beat, which then starts the next frame. Beats
+after a frame's end and before the next TUSER are dropped, and so are beats
+after a core reset up to the first TUSER.
+
+On the TUSER beat the gaze port is sampled and every datapath setting of the
+register file is copied into a frame snapshot. The snapshot travels with the
+frame, so each unit and each packed-line header use the settings of the frame
+that their data came from. Two snapshots exist, so at most two frames are in the
+block at once. A TUSER beat whose snapshot is still in use by the frame before
+last is held off by ``s_axis_tready``. That happens only with frames shorter than
+one packed line.
+
+Foveation
+=========
+
+Zones are square rings around the gaze point (``gaze_x``, ``gaze_y``). With
+W = 128 x (``gaze_ring`` + 1) pixels, the ring of the pixel at (x, y) is
+
+   k(x, y) = min(15, floor(max(\|x - gaze_x\|, \|y - gaze_y\|) / W)).
+
+Ring 0 is the fovea. The density map gives each ring from 1 to 15 a factor
+d(k) of 2 (bit k clear) or 4 (bit k set). For the filters, the fovea uses
+factor 2.
+
+A pixel is kept when it is in the fovea, or when x and y are both multiples of
+d(k) (frame coordinates). So the right pixel of a beat (odd x) is kept only in
+the fovea. A kept fovea pixel is the input pixel unchanged. A kept periphery
+pixel at (x, y), x = 2b, is the column-pass output at beat b of line y.
+
+A gaze with ``gaze_ring`` = 15 at the frame center makes the whole 3840 x 3840
+frame fovea, since W = 2,048 then covers every distance up to 1,920.
+
+Row pass
+========
+
+The row pass produces one value per beat for every line and every beat, fovea
+included. For beat b (x = 2b) it applies the 6-tap set of the factor at (2b, y)
+to pixels x - 4 to x + 1, per channel:
+
+   acc = sum over i = 0..5 of c[i] x p(x - 4 + i)
+
+   v = clamp((acc + 512) >> 10, 0, 1023)
+
+where ``>>`` is an arithmetic shift and p(j) for j < 0 is p(0), the line's first
+pixel. The window is causal, so a line never waits for pixels after its last
+beat. Coefficients are 12-bit two's complement numbers with 10 fractional bits
+(-2.0 to 1.999). The 2:1 set comes from ``ROW_COEF_2`` and the 4:1 set from
+``ROW_COEF_4``.
+
+Line stores and column pass
+===========================
+
+The three line stores hold the row-pass values of the three lines above the
+current one, 1,920 values each at fixed positions. The column pass at beat b of
+line y applies the 4-tap set of the factor at (2b, y) to the values of lines
+y - 3 to y at beat b:
+
+   acc = sum over i = 0..3 of k[i] x v(b, y - 3 + i)
+
+   u = clamp((acc + 512) >> 10, 0, 1023)
+
+with v(b, j) = v(b, 0) for j < 0, so the frame's first line is replicated
+upward. This window is causal too, so a frame needs no lines after its last.
+Near a horizontal ring edge the four lines may have been row-filtered with
+different sets; that is part of the operator and the model does the same. The
+2:1 set comes from ``COL_COEF_2`` and the 4:1 set from ``COL_COEF_4``.
+
+Each line store is two SRAMs of 1,024 values (words 0 to 255 of the first hold
+beats 0 to 1,023, of the second beats 1,024 to 1,919). A stored word holds four
+30-bit values. Per four beats the unit reads one word from each store and
+writes one, and each SRAM sees at most one read and one write in any four
+cycles, on different cycles.
+
+Packed lines
+============
+
+Kept pixels of a frame, in raster order, are cut into packed lines of 2,048
+pixels. The frame's end closes its last packed line, which is short unless the
+frame's pixel count is a multiple of 2,048. Packed lines are numbered from 0 in
+each frame. Each frame keeps at least pixel (0, 0), so no frame is empty.
+
+The pack buffer holds two packed lines of 2,048 pixels in four SRAMs and works
+as a two-line ring. A packed-line slot is two SRAMs, even words in the first
+and odd words in the second, 512 words of four pixels. The compressor starts a
+packed line once it is complete, or closed by the frame's end, and the packer
+may write any word of the ring that the compressor has already read. A frame's
+short last line is therefore compressed while the next frame's first line fills
+behind it, and a new frame never waits for a free slot.
+
+Block code
+==========
+
+A packed line of L pixels is coded as nb = ceil(L / 8) blocks of 8 pixels.
+The last block of a short line is filled up to 8 pixels with copies of pixel
+L - 1, and the decoder drops them. Each block is coded by one of
+``NUM_QUANTIZERS`` candidates, candidate j with step q(j) in 1 to 9. Candidates
+0 to ``NUM_QUANTIZERS`` - 2 take their steps from the ``STEPS`` register. The
+last candidate has the fixed step 9, so the coarsest code of a block is always
+at most 64 bits.
+
+For step q and a 10-bit value p, the quantized value is Q = p >> q and the
+decoder rebuilds R = Q x 2^q + 2^(q-1), the middle of the interval. For each
+channel the candidate codes the differences
+
+   d[0] = Q[0] - (Rprev >> q),   d[i] = Q[i] - Q[i-1] for i = 1..7
+
+where Rprev is the previous block's pixel 7 (that channel) as the decoder
+rebuilds it, with the previous block's own step. For the first block of every
+packed line Rprev is 0, so one cut or damaged line never affects the next.
+The width w of a channel is 0 when its eight differences are all 0, and
+otherwise the smallest w with -2^(w-1) <= d[i] <= 2^(w-1) - 1 for all i. It is
+at most 10 (at q = 1).
+
+A block's code is, most significant bit first: the step q (4 bits), then for R,
+G and B in turn the width w (4 bits) and d[0] to d[7] as w-bit two's
+complement numbers. Its length is
+
+   n = 4 + sum over channels of (4 + 8 w)
+
+which is 16 to 256 bits. The worst block is 256 bits at q = 1 and 64 bits at
+q = 9.
+
+Because Rprev depends on the previous block's choice, every candidate computes
+its first difference for each possible previous choice, and the registered
+previous choice selects one. No reconstruction loop runs inside a block.
+
+Packed-line stream
+==================
+
+Each packed line starts with a 64-bit header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - frame start (packed-line index 0)
+   * - 62:50
+     - packed-line index in the frame
+   * - 49:38
+     - gaze x of the frame
+   * - 37:26
+     - gaze y of the frame
+   * - 25:22
+     - ring size of the frame
+   * - 21:7
+     - density map of the frame, bit 21 for ring 15 down to bit 7 for ring 1
+   * - 6:0
+     - zero
+
+The block codes follow as one bit stream, the first bit in bit 63 of the first
+word after the header. No output word carries bits of more than two blocks.
+When a block ends inside a word that already holds bits of an earlier block,
+the rest of that word is filled with zeros, and the next block starts a new
+word. The decoder follows the same rule. The line ends at the word holding its
+last code bit, which is filled with zeros and carries ``enc_last``. The encoder
+sends no padding, so a line never costs more output cycles than its code.
+
+The decoder knows each frame's line length and line count from the panel
+format, so it knows each packed line's pixel count.
+
+Rate control
+============
+
+The budget B (``BUDGET``, 257 to 1,024 words) is a ceiling on a packed line's
+words, header included, and the link layer fills the rest of its slot. The
+lower end is a header plus 64 bits for each of 256 blocks. Each packed line is
+further limited to four words per block, so that its words never outnumber its
+cycles, and its limit is
+
+   Wlim = min(B, 4 x nb) words.
+
+The rate controller keeps the bits spent in the line, S, fill included, and a
+slack Z in quarter bits. At line start S = 64 (the header) and Z = 0. For block
+k (0 to nb - 1), with pos = S mod 64 and n(j) the length of candidate j's code:
+
+1. The allowance is A = Z + (B - 1) quarter bits, which is (B - 1) / 4 bits a
+   block, a line's budget spread over 256 blocks.
+2. The choice is the lowest j with 4 n(j) <= A, or the last candidate if none
+   fits.
+3. The new count is S' = S - pos + 64 when pos > 0 and pos + n < 64 (the word
+   is filled), and S' = S + n otherwise.
+4. In the base revision, when S' > 64 x Wlim, this block and every later block
+   of the line are cut. The line ends after the block before, and status bit
+   ``OVERRUN`` is set.
+5. Otherwise the block is sent, and Z' = Z + (B - 1) - 4 (S' - S).
+
+The end-of-line guard (the first ECO) adds one rule ahead of step 2. When the
+bits left, 64 x Wlim - S, are fewer than 256 + 64 (nb - k - 1), block k takes
+the last candidate. Since every later block then costs at most 64 bits with its
+fill, a guarded line never passes its limit. The second ECO adds the sticky
+status bit ``GUARD``, set whenever the guard engages. The base revision keeps
+the bits-left and blocks-left registers and the reserved status bit with its
+read path, so the guard is a comparator and a forced choice and the flag is one
+flop.
+
+A block's choice depends on the bits spent through the block before it, and a
+block lasts four cycles, so that loop closes in at most four cycles. It is
+built as one.
+
+Compressor timing
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage, counted from the read address of a block's last word
+   * - 0
+     - address to the pack-buffer SRAM
+   * - 1
+     - SRAM read, data registered
+   * - 2
+     - quantize every candidate and take differences
+   * - 3
+     - widths and lengths, and every candidate's code assembled
+   * - 4
+     - rate control, choice registered, chosen code selected
+   * - 5
+     - whole code merged into the bit packer, position updated
+   * - 6
+     - first complete word in the output register
+
+Latency is counted, with ``enc_ready`` high, from the cycle in which the read
+address of a block's last word is presented to the cycle in which the word
+holding the block's last code bit is transferred on ``enc_``. It is at most 11
+cycles. A block's last word is complete at its own merge, or at the next
+block's merge four cycles later, so it leaves by cycle 10, and the header word
+at a line start can cost the one cycle that is left. The limit of four words a
+block keeps the output queue from growing across lines. The bit packer merges a
+whole code of up to 256 bits at any position and updates its position in one
+cycle. RTL assertions hold the latency and the loop.
+
+Output back-pressure
+====================
+
+With ``enc_ready`` low the output queue fills, the compressor stops at a block
+boundary, the pack buffer fills, and ``s_axis_tready`` falls. No data are lost
+and the output stream is the same as without back-pressure.
+
+DFT and clock gating
+====================
+
+Scan is full: eight chains in ``clk_core`` and one in ``clk_reg``, stitched by
+placement. Chains never end on a synchronizer's first stage. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind ``fpe_clock_gate``, with ``SE`` on ``scan_en``, on
+pipeline stage enables, SRAM read and write registers and register banks. Every
+gate of a register with a synchronous reset opens while its domain's reset is
+asserted, so those registers take their reset. The gates of the register port's
+address, write-data and read-data holding registers, which have no reset, stay
+closed during reset, so a reset never changes data that the other domain may
+be sampling.
