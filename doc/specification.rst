@@ -278,7 +278,9 @@ word after the header. No output word carries bits of more than two blocks.
 When a block ends inside a word that already holds bits of an earlier block,
 the rest of that word is filled with zeros, and the next block starts a new
 word. The decoder follows the same rule. The line ends at the word holding its
-last code bit, which is filled with zeros and carries ``enc_last``. The encoder
+last code bit, which is filled with zeros and carries ``enc_last``. A line cut
+at its limit may end with one more word of zeros instead (see Rate control). A
+step field of zero therefore marks the end of a line's blocks for the decoder. The encoder
 sends no padding, so a line never costs more output cycles than its code.
 
 The decoder knows each frame's line length and line count from the panel
@@ -306,9 +308,18 @@ k (0 to nb - 1), with pos = S mod 64 and n(j) the length of candidate j's code:
 3. The new count is S' = S - pos + 64 when pos > 0 and pos + n < 64 (the word
    is filled), and S' = S + n otherwise.
 4. In the base revision, when S' > 64 x Wlim, this block and every later block
-   of the line are cut. The line ends after the block before, and status bit
-   ``OVERRUN`` is set.
+   of the line are cut, and status bit ``OVERRUN`` is set. The line ends after
+   the block before. If its last word is still partial (pos > 0), that word is
+   filled with zeros and carries ``enc_last``. If it is already complete
+   (pos = 0, which includes a cut first block after the header), one more word
+   of zeros follows and carries ``enc_last``, so that no complete word waits
+   for the cut decision.
 5. Otherwise the block is sent, and Z' = Z + (B - 1) - 4 (S' - S).
+
+Because the last candidate is at most 64 bits with its fill and B - 1 >= 256,
+Z never falls below 0. A full line therefore never passes its budget, and only
+the last block of a short line whose limit is 4 x nb < B can be cut. At least
+192 bits of the limit are then left, so the extra word of zeros always fits.
 
 The end-of-line guard (the first ECO) adds one rule ahead of step 2. When the
 bits left, 64 x Wlim - S, are fewer than 256 + 64 (nb - k - 1), block k takes
