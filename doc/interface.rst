@@ -281,8 +281,12 @@ Requests that meet
      - Outcome
    * - A write to ``STATUS`` clears a bit in the cycle in which the datapath sets it
      - the set wins and the bit stays 1
-   * - A write to a datapath setting in the cycle of a TUSER beat
-     - the snapshot takes the old value, and the new value applies from the next frame
+   * - A write to a datapath setting and a TUSER beat
+     - a write acknowledged before the TUSER beat transfers applies to that
+       frame, and a write requested after it applies from the next frame. For a
+       write in flight across the TUSER beat the order is free, and it applies
+       to exactly one of the two. Inside the core, a write in the cycle in which
+       the snapshot is taken is not in the snapshot
    * - Several writes between two TUSER beats
      - the last one applies to the next frame
    * - A register access while the core is in reset
@@ -309,6 +313,9 @@ until the first TUSER beat, and frames and packed lines start afresh. The
 register port's request synchronizer and acknowledge flop are not reset by the
 core reset, so an acknowledge in flight completes once and a pending request is
 performed once, after the reset.
+
+Each reset pin must be held low for at least two cycles of its own clock and
+at least four cycles of ``clk_core``.
 
 A register-port reset (``rst_reg_n`` low) withdraws the request and drops
 ``reg_ack``, and leaves the datapath running with its current settings. An
