@@ -285,8 +285,8 @@ Requests that meet
      - a write acknowledged before the TUSER beat transfers applies to that
        frame, and a write requested after it applies from the next frame. For a
        write in flight across the TUSER beat the order is free, and it applies
-       to exactly one of the two. Inside the core, a write in the cycle in which
-       the snapshot is taken is not in the snapshot
+       to exactly one of the two. While a TUSER beat waits for a free snapshot,
+       register writes wait too
    * - Several writes between two TUSER beats
      - the last one applies to the next frame
    * - A register access while the core is in reset

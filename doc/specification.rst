@@ -386,3 +386,94 @@ asserted, so those registers take their reset. The gates of the register port's
 address, write-data and read-data holding registers, which have no reset, stay
 closed during reset, so a reset never changes data that the other domain may
 be sampling.
+
+Timing budget
+=============
+
+At SS the 943 ps period leaves about 720 ps for logic and wire in a
+register-to-register path. The rest is 30 ps of setup uncertainty, about 95 ps
+of clock-to-QN of an ``SDFHx1`` scan flop, about 60 ps of its setup, and the 5%
+late derate on the path. Placed paths are held to about 700 ps, so the clock
+tree and routing have a little room. An SRAM read costs 218 ps, 240 ps with
+the 10% derate on its typical-only view, so its data are registered next to
+the SRAM before any logic.
+
+Port budgets count from the mean clock arrival at the registers, with the
+external delays of the interface table. What is left inside the block, before
+the capturing register's setup, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - External delay
+     - Inside the block
+   * - ``gaze_*`` (input)
+     - 470 ps
+     - 443 ps
+   * - ``enc_*`` (output, and ``enc_ready`` in)
+     - 425 ps
+     - 488 ps
+   * - ``s_axis_*`` (input, and ``s_axis_tready`` out)
+     - 380 ps
+     - 533 ps
+   * - ``reg_*`` (``clk_reg``)
+     - 3.2 ns
+     - 4.77 ns
+
+The gaze port is the tightest, so every functional input and output has its
+register within a few microns of its pin, and the pins of a bus are spread
+along their edge next to those registers. The register-port crossings and the
+asynchronous resets are bounded at 943 ps with ``set_max_delay
+-ignore_clock_latency``, and their hold checks are removed, because the
+synchronizers, not the timing, make those paths safe.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle, long side east-west. Its core is sized so that
+standard cells, taps and SRAMs fill 46% of it at the first floorplan, and it is
+fixed from the netlist at RTL freeze. The ten SRAMs (16.72 x 84 um each,
+14,045 um2 together) sit in one row against the north edge, where no pins are.
+They form five facing pairs, the west SRAM of each pair mirrored so that both
+pin edges face an 18 um channel that carries the two 128-bit buses south. From
+west to east there are the three line-store pairs and the two pack-buffer
+pairs. The logic lies in the strip of about 80 um south of the SRAMs, along
+the data flow: input port, zone map and row filter in the west, column filter
+and line stores below the line-store SRAMs, the packer below the boundary
+between the two groups, and the compressor, rate controller and bit packer in
+the east. Soft blockages cover the channels except for a strip at each
+channel's mouth, where the SRAM data registers go.
+
+``s_axis_`` is centred on the west edge at the height of the logic strip and
+``enc_`` on the east edge, both on M4. The south edge holds, on M5 and from
+west to east, the gaze port, ``clk_core`` and ``rst_core_n`` at the centre, then
+the register port with ``clk_reg`` and ``rst_reg_n``, then the scan ports.
+
+Signals route on M1 to M7. M8 and M9 carry only power. The bridge keeps every
+third M7 track over the block, so the floorplan blocks those tracks for the
+block's own routing and the abstract shows them free. M7 has a 64 nm pitch, so
+the reserved tracks repeat every 192 nm, and the bridge places the block on a
+0.192 um grid in x.
+
+Power grid
+==========
+
+The grid has M1 and M2 followpin rails, M5 and M6 straps, and M8 and M9 straps
+that are the block's power pins. No strap uses M7, and every via stack through
+M7 lands between reserved tracks. The SRAMs' M4 supply pins are tied by M5
+straps over the macros. The 3% static IR-drop limit is shared with the bridge,
+whose grid from its bumps to the block's pins adds to the block's own drop.
+The block takes half, 1.5% of 0.63 V (9.5 mV) at SS with 3 mW counted for each
+SRAM, and the integration notes give the bridge the other half.
+
+Clock tree
+==========
+
+``clk_core`` enters at the centre of the south edge and feeds about 14,000
+flops, the clock gates and ten SRAMs. The tree is balanced to 30 ps of skew,
+and the port registers on the west and east edges stay within 30 ps of the
+mean arrival. The SRAM clock pins are clocked about 60 ps ahead of the
+registers that drive them, which covers the SRAMs' 50 ps hold without hold
+buffers on their 1,380 inputs. ``clk_reg`` is a small tree near the register
+port.

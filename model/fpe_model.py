@@ -392,11 +392,12 @@ class RateController:
 
 # Bit packer
 
-def pack_line(header, codes):
+def pack_line(header, codes, cut=False):
     """Header and block codes, (length, code) pairs, into 64-bit words.
 
-    A line whose first block is cut is its header alone, and the header
-    then carries enc_last.
+    A cut line whose last word is already complete gets one more word of
+    zeros, which then carries enc_last. That includes a line cut at its
+    first block, which is its header and one word of zeros.
     """
     stream = header
     spent = 64
@@ -411,7 +412,10 @@ def pack_line(header, codes):
 
     words = -(-spent // 64)
     stream <<= 64 * words - spent
-    return [(stream >> (64 * (words - 1 - i))) & WORD_MASK for i in range(words)]
+    result = [(stream >> (64 * (words - 1 - i))) & WORD_MASK for i in range(words)]
+    if cut and spent % 64 == 0:
+        result.append(0)
+    return result
 
 
 def header_word(settings, index):
@@ -503,7 +507,7 @@ def encode_packed_line(line, settings, index, guard=False, frame=0):
         lengths.append(length)
         previous = choice
 
-    words = pack_line(header_word(settings, index), codes)
+    words = pack_line(header_word(settings, index), codes, controller.cut)
     return LineCode(frame=frame, index=index, pixels=len(line), words=words, choices=choices,
                     lengths=lengths, cut_at=len(codes) if controller.cut else None,
                     guard_blocks=controller.guard_blocks, settings=settings)

@@ -1,9 +1,9 @@
 // Merges each chosen block code into the packed-line word stream and sends
 // the words on the enc_ port. Complete words leave at the merge that completes
-// them. Only a line's last block can be cut, so a complete word in front of a
-// last block that may still be cut stays in the accumulator until that block's
-// choice, which tells whether it carries enc_last. A line starts with its
-// header held in the accumulator the same way.
+// them. A line's header enters the merge window with its first block. When
+// the last block is cut, the partial word is sent filled with zeros, or a
+// word of zeros follows when the last word was already complete, and either
+// carries enc_last.
 
 module fpe_bit_packer
   import fpe_pkg::*;
@@ -27,11 +27,12 @@ module fpe_bit_packer
   input  logic                                  pack_end,
   input  logic                                  pack_last_block,
   input  logic [255:0]                          pack_code,
-  input  logic [8:0]                            pack_shift,
+  input  logic [4:0][6:0]                       pack_position,
   input  logic [2:0]                            pack_words,
   input  logic                                  pack_push_end,
+  input  logic [2:0]                            pack_count,
 
-  output logic [4:0]                            queue_room,
+  output logic [4:0]                            queue_words,
   output logic                                  frame_done,
   output logic                                  frame_done_tag,
 
@@ -80,27 +81,37 @@ module fpe_bit_packer
                snap[line_tag].density, 7'b0};
   end
 
-  // Merge: the accumulator word, then the code ending where the shift puts it
-  logic [63:0]      accumulator;
-  logic [63:0]      word_in;
-  logic [319:0]     window;
-  logic [4:0][63:0] merged;
-  logic [2:0]       merged_count;
-  logic [4:0]       merged_last;
+  // Merge: the accumulator word, then the left-aligned code from its start
+  // position on. The code goes through a logarithmic shifter whose selects
+  // come from the copy of the position that belongs to each output word.
+  logic [63:0]       accumulator;
+  logic [63:0]       word_in;
+  logic [7:0][319:0] shift_stage;
+  logic [4:0][63:0]  merged;
+  logic [2:0]        merged_count;
+  logic [4:0]        merged_last;
 
   always_comb begin
     word_in = pack_first ? header : accumulator;
-    window = {word_in, 256'b0} | ({64'b0, pack_code} << pack_shift);
-    for (int i = 0; i < 5; i++) begin
-      merged[i] = window[319 - 64*i -: 64];
+    shift_stage[0] = {pack_code, 64'b0};
+    for (int s = 0; s < 7; s++) begin
+      for (int b = 0; b < 320; b++) begin
+        logic moved;
+        moved = 1'b0;
+        if (b + (1 << s) < 320)
+          moved = shift_stage[s][b + (1 << s)];
+        shift_stage[s+1][b] = pack_position[4 - b/64][s] ? moved : shift_stage[s][b];
+      end
     end
-    if (!pack_send)
+    for (int i = 0; i < 5; i++) begin
+      merged[i] = shift_stage[7][319 - 64*i -: 64];
+    end
+    merged[0] |= word_in;
+    if (!pack_send) begin
       merged[0] = word_in;
-    merged_count = '0;
-    if (pack_valid && pack_send)
-      merged_count = pack_words + {2'b0, pack_end || pack_push_end};
-    else if (pack_valid && pack_end)
-      merged_count = 3'd1;
+      merged[1] = '0;
+    end
+    merged_count = pack_valid ? pack_count : 3'd0;
     for (int i = 0; i < 5; i++) begin
       merged_last[i] = pack_end && (3'(i) == merged_count - 3'd1);
     end
@@ -114,7 +125,7 @@ module fpe_bit_packer
   // Output queue, the pin register and its skid register
   logic [QUEUE_DEPTH-1:0][63:0] queue_data;
   logic [QUEUE_DEPTH-1:0]       queue_last;
-  logic [POINTER_BITS-1:0]      head;
+  logic [QUEUE_DEPTH-1:0]       head;
   logic [POINTER_BITS-1:0]      tail;
   logic [COUNT_BITS-1:0]        count;
   logic [63:0]                  skid_data;
@@ -148,12 +159,32 @@ module fpe_bit_packer
   logic [2:0]  push_count;
   logic [COUNT_BITS-1:0] count_next;
   logic        skid_valid_next;
+  logic        output_valid_next;
   logic        output_free;
+
+  // The head is one-hot, so reading the queue is an AND-OR per bit
+  logic [63:0] head_data;
+  logic        head_last;
+  logic        head_mark;
+  logic [31:0] head_time;
+
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    head_mark = 1'b0;
+    head_time = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      head_data |= head[e] ? queue_data[e] : '0;
+      head_last |= head[e] && queue_last[e];
+      head_mark |= head[e] && queue_mark[e];
+      head_time |= head[e] ? queue_time[e] : '0;
+    end
+  end
 
   always_comb begin
     offer_valid = (count != '0) || (merged_count != 3'd0);
-    offer_data = (count != '0) ? queue_data[head] : merged[0];
-    offer_last = (count != '0) ? queue_last[head] : merged_last[0];
+    offer_data = (count != '0) ? head_data : merged[0];
+    offer_last = (count != '0) ? head_last : merged_last[0];
     offer_take = offer_valid && !skid_valid;
     bypass = offer_take && (count == '0);
     pop = offer_take && (count != '0);
@@ -200,15 +231,16 @@ module fpe_bit_packer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
+      head <= QUEUE_DEPTH'(1);
       tail <= '0;
       count <= '0;
-      queue_room <= 5'(QUEUE_DEPTH + 1);
+      queue_words <= '0;
     end else begin
-      head <= head + POINTER_BITS'(pop);
+      if (pop)
+        head <= {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
       tail <= tail + POINTER_BITS'(push_count);
       count <= count_next;
-      queue_room <= 5'(QUEUE_DEPTH + 1) - 5'(count_next) - 5'(skid_valid_next);
+      queue_words <= 5'(count_next) + 5'(skid_valid_next) + 5'(output_valid_next);
     end
   end
 
@@ -217,6 +249,7 @@ module fpe_bit_packer
   always_comb begin
     output_free = !enc_valid_q || enc_ready;
     skid_valid_next = skid_valid ? !output_free : (offer_take && !output_free);
+    output_valid_next = output_free ? (skid_valid || offer_take) : enc_valid_q;
   end
 
   always_ff @(posedge clk) begin
@@ -225,8 +258,7 @@ module fpe_bit_packer
       skid_valid <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
-      if (output_free)
-        enc_valid_q <= skid_valid || offer_take;
+      enc_valid_q <= output_valid_next;
     end
   end
 
@@ -246,8 +278,10 @@ module fpe_bit_packer
 
   // Latency of every block, from the read address of its last word to the
   // transfer of the word holding its last code bit. It is checked for blocks
-  // during whose whole life, from the first word's read, enc_ready stayed
-  // high. Words carry the oldest block ending in them, a filled word two.
+  // during whose whole life enc_ready stayed high. A life starts with the
+  // issue decision, the cycle before the first word's read, because a word
+  // held on the pins in that cycle already delays the block. Words carry the
+  // oldest block ending in them, a filled word two.
 
   always_comb begin
     block_time = cycle - 32'd5;
@@ -267,8 +301,8 @@ module fpe_bit_packer
         merged_mark[i] = (3'(i) == pack_words);
       end
     end
-    offer_mark = (count != '0) ? queue_mark[head] : merged_mark[0];
-    offer_time = (count != '0) ? queue_time[head] : merged_time[0];
+    offer_mark = (count != '0) ? head_mark : merged_mark[0];
+    offer_time = (count != '0) ? head_time : merged_time[0];
   end
 
   always_ff @(posedge clk) begin
@@ -295,8 +329,9 @@ module fpe_bit_packer
         skid_mark <= offer_mark;
         skid_time <= offer_time;
       end
-      if (enc_valid_q && enc_ready && output_mark && ready_since + 32'd2 <= output_time)
+      if (enc_valid_q && enc_ready && output_mark && ready_since + 32'd3 <= output_time)
         assert (cycle - output_time <= 32'd11);
+      assert (count_next <= COUNT_BITS'(QUEUE_DEPTH));
     end
   end
 

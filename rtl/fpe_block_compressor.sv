@@ -1,7 +1,7 @@
 // Reads packed lines from the pack buffer one 8-pixel block every four cycles
 // and runs NUM_QUANTIZERS trial quantizers on each block. A block is issued
-// only at a block boundary and only while the output queue has room for every
-// block in flight, so back-pressure stops the reads and never drops data.
+// only at a block boundary and only while few enough words lie ahead of it in
+// the output path, so back-pressure stops the reads and never drops data.
 // Block flags and the line's fields travel with the block down a short pipe
 // so the rate controller and the bit packer see them at their own stages.
 
@@ -40,14 +40,21 @@ module fpe_block_compressor
   // Candidates to the rate controller
   output logic                                  choose,
   output logic [NUM_QUANTIZERS-1:0][8:0]        code_length,
+  output logic [NUM_QUANTIZERS-1:0][4:0]        width_sum,
+  output logic [NUM_QUANTIZERS-1:0][8:0]        code_fits,
   output logic [NUM_QUANTIZERS-1:0][255:0]      code,
   input  logic [NUM_QUANTIZERS-1:0]             choice,
+  input  logic                                  fit_any,
+  input  logic [4:0]                            fit_limit,
 
-  // Free words in the output queue and its skid register
-  input  logic [4:0]                            queue_room
+  // Words in the output path and the block at the merge
+  input  logic [4:0]                            queue_words,
+  input  logic                                  pack_valid,
+  input  logic [2:0]                            pack_count
 );
 
   localparam int N = NUM_QUANTIZERS;
+  localparam int WORDS_AHEAD_MAX = 10;
 
   // Block age pipe: bit a is set while a block issued a cycles ago is in flight
   logic [7:0] age_valid;
@@ -74,18 +81,29 @@ module fpe_block_compressor
   logic        issue_last;
   logic [7:0]  take_blocks;
 
-  // Up to three blocks lie between this decision and their merges, a line's
-  // last block pushing at most five words and any other block four, so 14
-  // words of room keep the queue from overflowing. Waiting for that much room
-  // also lets the queue drain to its steady fill after back-pressure, so a
-  // block issued with enc_ready high keeps its latency bound.
+  // A block is issued only while at most ten words lie ahead of it: those in
+  // the output path, those of the block at the merge and at most five for the
+  // block not yet chosen (four for a line's first block, whose header and
+  // code of at most 232 bits make four words). A steady stream with enc_ready
+  // high never has more, so after back-pressure the compressor waits only
+  // until the stream is back to that spacing, and a block issued then keeps
+  // its latency. The bound also keeps the queue from overflowing.
+  logic [4:0] unchosen_words;
+  logic [4:0] words_ahead;
+
   always_comb begin
     take_blocks = 8'((line_pixels - 12'd1) >> 3);
     boundary = !age_valid[0] && !age_valid[1] && !age_valid[2];
     take_line = !line_active && line_avail;
     issue_block = line_active ? next_block : 8'd0;
     issue_last = line_active ? (next_block == blocks_minus_one) : (take_blocks == 8'd0);
-    block_ready = queue_room >= 5'd14;
+    unchosen_words = '0;
+    for (int a = 3; a < 7; a++) begin
+      if (age_valid[a])
+        unchosen_words = (age_last[a] && !age_first[a]) ? 5'd5 : 5'd4;
+    end
+    words_ahead = queue_words + (pack_valid ? {2'b0, pack_count} : 5'd0) + unchosen_words;
+    block_ready = words_ahead <= 5'(WORDS_AHEAD_MAX);
     issue = boundary && (line_active || line_avail) && block_ready;
   end
 
@@ -136,21 +154,33 @@ module fpe_block_compressor
   assign start_frame_last = current_frame_last;
   assign start_blocks = blocks_minus_one;
 
-  // Steps working copy, loaded as a line's first block reaches the quantizers
+  // Steps of the line's frame; every quantizer keeps its own copy, and so
+  // does the rebuild of the previous pixel below
+  logic                  step_load;
   logic                  gated_clk_steps;
+  logic [N-1:0][3:0]     step_value;
   logic [N-2:0][3:0]     steps_copy;
   logic [N-1:0][3:0]     step;
 
+  assign step_load = age_valid[1] && age_first[1];
+
+  always_comb begin
+    for (int j = 0; j < N - 1; j++) begin
+      step_value[j] = snap[current_tag].steps[j];
+    end
+    step_value[N-1] = 4'(COARSEST_STEP);
+  end
+
   fpe_clock_gate u_gate_steps (
     .clk         (clk),
-    .enable      ((age_valid[1] && age_first[1]) | rst),
+    .enable      (step_load | rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk_steps)
   );
 
   always_ff @(posedge gated_clk_steps) begin
     for (int j = 0; j < N - 1; j++) begin
-      steps_copy[j] <= snap[current_tag].steps[j];
+      steps_copy[j] <= step_value[j];
     end
   end
 
@@ -173,21 +203,24 @@ module fpe_block_compressor
     end
   end
 
-  // Previous block's pixel 7, rebuilt with every candidate's step
-  logic [29:0]                 previous_pixel;
-  logic [N-1:0][29:0]          rebuilt_previous;
+  // Previous block's pixel 7, rebuilt with every candidate's step as its
+  // second word passes
+  logic               gated_clk_rebuilt;
+  logic [N-1:0][29:0] rebuilt_previous;
 
-  always_ff @(posedge clk) begin
-    if (age_valid[4])
-      previous_pixel <= rd_data[119:90];
-  end
+  fpe_clock_gate u_gate_rebuilt (
+    .clk         (clk),
+    .enable      (age_valid[4] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk_rebuilt)
+  );
 
-  always_comb begin
+  always_ff @(posedge gated_clk_rebuilt) begin
     for (int j = 0; j < N; j++) begin
       for (int ch = 0; ch < 3; ch++) begin
         logic [9:0] low_mask;
         low_mask = 10'((11'd1 << step[j]) - 11'd1);
-        rebuilt_previous[j][10*ch +: 10] = (previous_pixel[10*ch +: 10] & ~low_mask) | 10'((11'd1 << step[j]) >> 1);
+        rebuilt_previous[j][10*ch +: 10] <= (rd_data[90 + 10*ch +: 10] & ~low_mask) | 10'((11'd1 << step[j]) >> 1);
       end
     end
   end
@@ -200,7 +233,8 @@ module fpe_block_compressor
       .clk              (clk),
       .rst              (rst),
       .scan_en          (scan_en),
-      .step             (step[j]),
+      .step_value       (step_value[j]),
+      .step_load        (step_load),
       .word_data        (rd_data[119:0]),
       .lane_keep        (lane_keep),
       .rebuilt_previous (rebuilt_previous),
@@ -208,9 +242,13 @@ module fpe_block_compressor
       .predict          (age_valid[3]),
       .second_word      (age_valid[4]),
       .assemble         (age_valid[5]),
-      .line_first       (age_first[3]),
+      .line_first       (age_first[2]),
       .previous_choice  (choice),
+      .fit_any          (fit_any),
+      .fit_limit        (fit_limit),
       .code_length      (code_length[j]),
+      .width_sum        (width_sum[j]),
+      .code_fits        (code_fits[j]),
       .code             (code[j])
     );
   end

@@ -76,6 +76,7 @@ module fpe_encoder
 
   logic        snap_take;
   logic        snap_tag;
+  logic        settings_hold;
   logic [11:0] snap_gaze_x;
   logic [11:0] snap_gaze_y;
   logic [3:0]  snap_gaze_ring;
@@ -95,6 +96,7 @@ module fpe_encoder
     .clk(clk_core),
     .rst(rst),
     .scan_en(scan_en),
+    .write_hold(settings_hold),
     .acc_valid(acc_valid),
     .acc_we(acc_we),
     .acc_addr(acc_addr),
@@ -157,6 +159,7 @@ module fpe_encoder
     .frame_done_tag(frame_done_tag),
     .snap_take(snap_take),
     .snap_tag(snap_tag),
+    .settings_hold(settings_hold),
     .snap_gaze_x(snap_gaze_x),
     .snap_gaze_y(snap_gaze_y),
     .snap_gaze_ring(snap_gaze_ring),
@@ -360,9 +363,23 @@ module fpe_encoder
   logic [7:0]                           start_blocks;
   logic                                 choose;
   logic [NUM_QUANTIZERS-1:0][8:0]       code_length;
+  logic [NUM_QUANTIZERS-1:0][4:0]       width_sum;
+  logic [NUM_QUANTIZERS-1:0][8:0]       code_fits;
+  logic                                 fit_any;
+  logic [4:0]                           fit_limit;
   logic [NUM_QUANTIZERS-1:0][255:0]     code;
   logic [NUM_QUANTIZERS-1:0]            choice;
-  logic [4:0]                           queue_room;
+  logic [4:0]                           queue_words;
+  logic                                 pack_valid;
+  logic                                 pack_first;
+  logic                                 pack_send;
+  logic                                 pack_end;
+  logic                                 pack_last_block;
+  logic [255:0]                         pack_code;
+  logic [4:0][6:0]                      pack_position;
+  logic [2:0]                           pack_words;
+  logic                                 pack_push_end;
+  logic [2:0]                           pack_count;
 
   fpe_block_compressor #(
     .NUM_QUANTIZERS(NUM_QUANTIZERS)
@@ -390,22 +407,18 @@ module fpe_encoder
     .start_blocks(start_blocks),
     .choose(choose),
     .code_length(code_length),
+    .width_sum(width_sum),
+    .code_fits(code_fits),
     .code(code),
     .choice(choice),
-    .queue_room(queue_room)
+    .fit_any(fit_any),
+    .fit_limit(fit_limit),
+    .queue_words(queue_words),
+    .pack_valid(pack_valid),
+    .pack_count(pack_count)
   );
 
   // Rate controller
-  logic         pack_valid;
-  logic         pack_first;
-  logic         pack_send;
-  logic         pack_end;
-  logic         pack_last_block;
-  logic [255:0] pack_code;
-  logic [8:0]   pack_shift;
-  logic [2:0]   pack_words;
-  logic         pack_push_end;
-
   fpe_rate_controller #(
     .NUM_QUANTIZERS(NUM_QUANTIZERS)
   ) u_rate_controller (
@@ -418,17 +431,22 @@ module fpe_encoder
     .start_blocks(start_blocks),
     .choose(choose),
     .code_length(code_length),
+    .width_sum(width_sum),
+    .code_fits(code_fits),
     .code(code),
     .choice(choice),
+    .fit_any(fit_any),
+    .fit_limit(fit_limit),
     .pack_valid(pack_valid),
     .pack_first(pack_first),
     .pack_send(pack_send),
     .pack_end(pack_end),
     .pack_last_block(pack_last_block),
     .pack_code(pack_code),
-    .pack_shift(pack_shift),
+    .pack_position(pack_position),
     .pack_words(pack_words),
     .pack_push_end(pack_push_end),
+    .pack_count(pack_count),
     .status_overrun_set(status_overrun_set),
     .status_guard_set(status_guard_set)
   );
@@ -451,10 +469,11 @@ module fpe_encoder
     .pack_end(pack_end),
     .pack_last_block(pack_last_block),
     .pack_code(pack_code),
-    .pack_shift(pack_shift),
+    .pack_position(pack_position),
     .pack_words(pack_words),
     .pack_push_end(pack_push_end),
-    .queue_room(queue_room),
+    .pack_count(pack_count),
+    .queue_words(queue_words),
     .frame_done(frame_done),
     .frame_done_tag(frame_done_tag),
     .enc_data(enc_data),

@@ -4,6 +4,8 @@
 // passes through the block combinationally. Released beats are numbered by line
 // and beat, dropped outside a frame, and a TUSER beat takes its frame snapshot
 // once the older frame that used the same snapshot bank has been coded.
+// Register writes wait from the TUSER transfer until then, so the snapshot
+// holds the settings of the transfer even when the beat waits for its bank.
 module fpe_input_port (
   input  logic        clk,
   input  logic        rst,
@@ -26,6 +28,7 @@ module fpe_input_port (
 
   output logic        snap_take,
   output logic        snap_tag,
+  output logic        settings_hold,
   output logic [11:0] snap_gaze_x,
   output logic [11:0] snap_gaze_y,
   output logic [3:0]  snap_gaze_ring,
@@ -275,11 +278,14 @@ module fpe_input_port (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_valid <= 1'b0;
-      snap_take  <= 1'b0;
+      beat_valid    <= 1'b0;
+      snap_take     <= 1'b0;
+      settings_hold <= 1'b0;
     end else begin
-      beat_valid <= port_release & emit;
-      snap_take  <= take;
+      beat_valid    <= port_release & emit;
+      snap_take     <= take;
+      settings_hold <= (transfer & s_axis_tuser) | (port_valid & port_tuser & ~port_release) |
+                       (skid_valid & skid_tuser) | take;
     end
   end
 

@@ -1,8 +1,10 @@
 // Chooses each block's candidate from the bits spent in its packed line and
-// registers the chosen code for the bit packer. Every candidate's next state
-// is computed beside the fit test, so the choice only steers muxes and the
-// loop from one block's state to the next closes in the choice cycle.
-// Allowance, bits left and blocks left are kept as registers from line start.
+// registers the chosen code for the bit packer. The terms of the fit test and
+// of every candidate's next state that do not depend on the candidate are
+// taken from the line state in the cycle after it changes, and the quantizers
+// register the fit test with their codes. The choice cycle then only adds one
+// term per candidate and steers muxes, and the loop from one block's state to
+// the next closes within the block's four cycles.
 
 module fpe_rate_controller
   import fpe_pkg::*;
@@ -21,8 +23,12 @@ module fpe_rate_controller
 
   input  logic                                  choose,
   input  logic [NUM_QUANTIZERS-1:0][8:0]        code_length,
+  input  logic [NUM_QUANTIZERS-1:0][4:0]        width_sum,
+  input  logic [NUM_QUANTIZERS-1:0][8:0]        code_fits,
   input  logic [NUM_QUANTIZERS-1:0][255:0]      code,
   output logic [NUM_QUANTIZERS-1:0]             choice,
+  output logic                                  fit_any,
+  output logic [4:0]                            fit_limit,
 
   // Chosen block to the bit packer
   output logic                                  pack_valid,
@@ -31,9 +37,10 @@ module fpe_rate_controller
   output logic                                  pack_end,
   output logic                                  pack_last_block,
   output logic [255:0]                          pack_code,
-  output logic [8:0]                            pack_shift,
+  output logic [4:0][6:0]                       pack_position,
   output logic [2:0]                            pack_words,
   output logic                                  pack_push_end,
+  output logic [2:0]                            pack_count,
 
   output logic                                  status_overrun_set,
   output logic                                  status_guard_set
@@ -41,35 +48,16 @@ module fpe_rate_controller
 
   localparam int N = NUM_QUANTIZERS;
 
-  // Budget working copy and line limits
-  logic        gated_clk_budget;
-  logic [10:0] budget_copy;
-  logic [7:0]  line_blocks;
-  logic        line_init;
+  // Line limits, taken from the frame's snapshot at the line start
+  logic [10:0] budget_value;
   logic [10:0] block_words;
   logic [10:0] limit_words;
 
-  fpe_clock_gate u_gate_budget (
-    .clk         (clk),
-    .enable      (start_line | rst),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk_budget)
-  );
-
-  always_ff @(posedge gated_clk_budget) begin
-    budget_copy <= snap[start_tag].budget;
-    line_blocks <= start_blocks;
+  always_comb begin
+    budget_value = snap[start_tag].budget;
+    block_words = {1'b0, start_blocks, 2'b0} + 11'd4;
+    limit_words = (budget_value < block_words) ? budget_value : block_words;
   end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      line_init <= 1'b0;
-    else
-      line_init <= start_line;
-  end
-
-  assign block_words = {1'b0, line_blocks, 2'b0} + 11'd4;
-  assign limit_words = (budget_copy < block_words) ? budget_copy : block_words;
 
   // Line state
   logic [9:0]  budget_minus_one;
@@ -81,63 +69,103 @@ module fpe_rate_controller
   logic        line_cut;
   logic        block_first;
 
+  // Terms taken from the state. A code of n = 16 + 8 S bits (S the sum of
+  // the channel widths) fits when 4 n <= allowance, that is when S is at
+  // most (allowance - 64) / 32. The quantizers compare their width sums with
+  // that limit as they register them.
+  logic        fit_any_next;
+  logic [4:0]  fit_limit_next;
+  logic [19:0] allowance_code_next;
+  logic [19:0] allowance_fill_next;
+  logic [16:0] left_code_next;
+  logic [16:0] left_fill_next;
+
+  always_comb begin
+    logic [17:0] above;
+    above = allowance - 18'd64;
+    fit_any_next = allowance >= 18'd64;
+    fit_limit_next = (above[17:5] > 13'd31) ? 5'd31 : above[9:5];
+    allowance_code_next = {2'b0, allowance} + {10'b0, budget_minus_one} - 20'd64;
+    allowance_fill_next = {2'b0, allowance} + {10'b0, budget_minus_one} - 20'd256 + {12'b0, position, 2'b0};
+    left_code_next = {1'b0, bits_left} - 17'd16;
+    left_fill_next = {1'b0, bits_left} - 17'd64 + {11'b0, position};
+  end
+
+  logic [19:0] allowance_code;
+  logic [19:0] allowance_fill;
+  logic [16:0] left_code;
+  logic [16:0] left_fill;
+
+  always_ff @(posedge clk) begin
+    fit_any <= fit_any_next;
+    fit_limit <= fit_limit_next;
+    allowance_code <= allowance_code_next;
+    allowance_fill <= allowance_fill_next;
+    left_code <= left_code_next;
+    left_fill <= left_fill_next;
+  end
+
   // Every candidate's outcome
   logic [N-1:0]        fits;
   logic [N-1:0]        fill;
-  logic [N-1:0][8:0]   spent;
   logic [N-1:0][16:0]  left_after;
   logic [N-1:0][19:0]  allowance_after;
   logic [N-1:0][5:0]   position_after;
-  logic [N-1:0][8:0]   shift;
   logic [N-1:0][2:0]   words;
   logic [N-1:0]        push_end;
-  logic [N-1:0][6:0]   start_after;
-  logic [16:0]         left_fill;
-  logic [19:0]         allowance_base;
-  logic [19:0]         allowance_fill;
+  logic [N-1:0][2:0]   push_count;
 
   always_comb begin
-    allowance_base = {2'b0, allowance} + {10'b0, budget_minus_one};
-    allowance_fill = allowance_base - 20'd256 + {12'b0, position, 2'b0};
-    left_fill = {1'b0, bits_left} - 17'd64 + {11'b0, position};
     for (int j = 0; j < N; j++) begin
       logic [8:0] block_end;
       block_end = {2'b0, start_position} + code_length[j];
-      fits[j] = {7'b0, code_length[j], 2'b0} <= allowance;
+      fits[j] = code_fits[j][8];
       fill[j] = (position != 6'd0) && (block_end < 9'd64);
-      spent[j] = fill[j] ? 9'd64 - {3'b0, position} : code_length[j];
-      left_after[j] = fill[j] ? left_fill : {1'b0, bits_left} - {8'b0, code_length[j]};
-      allowance_after[j] = fill[j] ? allowance_fill : allowance_base - {9'b0, code_length[j], 2'b0};
+      left_after[j] = fill[j] ? left_fill : left_code - {9'b0, width_sum[j], 3'b0};
+      allowance_after[j] = fill[j] ? allowance_fill : allowance_code - {10'b0, width_sum[j], 5'b0};
       position_after[j] = fill[j] ? 6'd0 : block_end[5:0];
-      shift[j] = 9'd320 - block_end;
       words[j] = 3'((block_end - 9'd1) >> 6);
-      push_end[j] = (position_after[j] == 6'd0) && !(blocks_left == 8'd1 && left_after[j] < 17'd256);
-      start_after[j] = (position_after[j] == 6'd0 && !push_end[j]) ? 7'd64 : {1'b0, position_after[j]};
+      push_end[j] = position_after[j] == 6'd0;
+      push_count[j] = words[j] + {2'b0, push_end[j] || blocks_left == 8'd0};
     end
   end
 
-  // Lowest candidate that fits, else the last
-  logic [N-1:0] select;
-
-  always_comb begin
+  // Lowest candidate that fits, else the last, once for the state and once
+  // for each eighth of the code
+  function automatic logic [N-1:0] lowest_fit(input logic [N-1:0] fit);
+    logic [N-1:0] result;
     for (int j = 0; j < N - 1; j++) begin
-      select[j] = fits[j];
+      result[j] = fit[j];
       for (int i = 0; i < j; i++) begin
-        if (fits[i])
-          select[j] = 1'b0;
+        if (fit[i])
+          result[j] = 1'b0;
       end
     end
-    select[N-1] = ~|fits[N-2:0];
+    result[N-1] = ~|fit[N-2:0];
+    return result;
+  endfunction
+
+  logic [N-1:0]      select;
+  logic [7:0][N-1:0] code_select;
+
+  always_comb begin
+    select = lowest_fit(fits);
+    for (int k = 0; k < 8; k++) begin
+      logic [N-1:0] fit_copy;
+      for (int j = 0; j < N; j++) begin
+        fit_copy[j] = code_fits[j][k];
+      end
+      code_select[k] = lowest_fit(fit_copy);
+    end
   end
 
   logic [16:0]  left_chosen;
   logic [19:0]  allowance_chosen;
   logic [5:0]   position_chosen;
   logic [255:0] code_chosen;
-  logic [8:0]   shift_chosen;
   logic [2:0]   words_chosen;
   logic         push_end_chosen;
-  logic [6:0]   start_chosen;
+  logic [2:0]   count_chosen;
   logic         cut;
   logic         block_last;
 
@@ -146,20 +174,20 @@ module fpe_rate_controller
     allowance_chosen = '0;
     position_chosen = '0;
     code_chosen = '0;
-    shift_chosen = '0;
     words_chosen = '0;
     push_end_chosen = 1'b0;
-    start_chosen = '0;
+    count_chosen = '0;
     cut = line_cut;
     for (int j = 0; j < N; j++) begin
       left_chosen |= select[j] ? left_after[j] : '0;
       allowance_chosen |= select[j] ? allowance_after[j] : '0;
       position_chosen |= select[j] ? position_after[j] : '0;
-      code_chosen |= select[j] ? code[j] : '0;
-      shift_chosen |= select[j] ? shift[j] : '0;
+      for (int k = 0; k < 8; k++) begin
+        code_chosen[32*k +: 32] |= code_select[k][j] ? code[j][32*k +: 32] : '0;
+      end
       words_chosen |= select[j] ? words[j] : '0;
       push_end_chosen |= select[j] && push_end[j];
-      start_chosen |= select[j] ? start_after[j] : '0;
+      count_chosen |= select[j] ? push_count[j] : '0;
       cut |= select[j] && left_after[j][16];
     end
     block_last = blocks_left == 8'd0;
@@ -175,7 +203,7 @@ module fpe_rate_controller
     end else begin
       pack_valid <= choose;
       status_overrun_set <= choose && cut && !line_cut;
-      if (line_init) begin
+      if (start_line) begin
         line_cut <= 1'b0;
         block_first <= 1'b1;
       end else if (choose) begin
@@ -186,18 +214,18 @@ module fpe_rate_controller
   end
 
   always_ff @(posedge clk) begin
-    if (line_init) begin
-      budget_minus_one <= 10'(budget_copy - 11'd1);
-      allowance <= 18'(budget_copy - 11'd1);
+    if (start_line) begin
+      budget_minus_one <= 10'(budget_value - 11'd1);
+      allowance <= 18'(budget_value - 11'd1);
       bits_left <= {10'(limit_words - 11'd1), 6'b0};
       position <= '0;
       start_position <= 7'd64;
-      blocks_left <= line_blocks;
+      blocks_left <= start_blocks;
     end else if (choose) begin
       allowance <= allowance_chosen[17:0];
       bits_left <= left_chosen[15:0];
       position <= position_chosen;
-      start_position <= start_chosen;
+      start_position <= {1'b0, position_chosen};
       blocks_left <= blocks_left - 8'd1;
     end
     if (choose) begin
@@ -206,13 +234,18 @@ module fpe_rate_controller
       pack_send <= !cut;
       pack_end <= cut ? !line_cut : block_last;
       pack_last_block <= block_last;
-      pack_shift <= shift_chosen;
       pack_words <= words_chosen;
       pack_push_end <= push_end_chosen;
+      if (cut)
+        pack_count <= (line_cut ? 3'd0 : (block_first ? 3'd2 : 3'd1));
+      else
+        pack_count <= count_chosen;
     end
   end
 
-  // Chosen code register
+  // Chosen code and its start in the merge window. Every output word of the
+  // merge shifts by its own copy of the start, so no select drives the whole
+  // window. Synthesis must keep the copies apart.
   logic gated_clk_code;
 
   fpe_clock_gate u_gate_code (
@@ -224,13 +257,17 @@ module fpe_rate_controller
 
   always_ff @(posedge gated_clk_code) begin
     pack_code <= code_chosen;
+    for (int i = 0; i < 5; i++) begin
+      pack_position[i] <= start_position;
+    end
   end
 
   // The guard's flag is reserved in this revision
   assign status_guard_set = 1'b0;
 
   // The state written in a choice cycle must be the state read by the very
-  // next cycle, so the loop cannot stretch over extra register stages.
+  // next cycle, so the loop cannot stretch over extra register stages. The
+  // terms taken from the state must be up to date at every choice.
   logic        check_next;
   logic [15:0] expected_bits_left;
   logic [17:0] expected_allowance;
@@ -246,8 +283,13 @@ module fpe_rate_controller
       expected_position <= position_chosen;
       if (check_next)
         assert (bits_left == expected_bits_left && allowance == expected_allowance && position == expected_position);
-      if (choose)
-        assert (!line_init);
+      if (choose) begin
+        assert (!start_line);
+        for (int j = 0; j < N; j++)
+          assert (code_fits[j] == {9{fit_any && width_sum[j] <= fit_limit}});
+        assert (fit_any == fit_any_next && fit_limit == fit_limit_next && allowance_code == allowance_code_next
+                && allowance_fill == allowance_fill_next && left_code == left_code_next && left_fill == left_fill_next);
+      end
       if (choose && cut && !line_cut)
         assert (block_last);
     end

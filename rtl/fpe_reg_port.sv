@@ -3,7 +3,8 @@
 // one cycle from the holding registers and keeps the read data, and the
 // acknowledge level returns through two flops in clk_reg. The request
 // synchronizer and the acknowledge flop ignore the core reset, so an access
-// is never repeated or lost by it.
+// is never repeated or lost by it. A write also waits while write_hold is
+// high, which covers a TUSER beat waiting for its frame snapshot.
 
 module fpe_reg_port (
   input  logic        clk_reg,
@@ -18,6 +19,7 @@ module fpe_reg_port (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        write_hold,
   output logic        acc_valid,
   output logic        acc_we,
   output logic [15:0] acc_addr,
@@ -120,7 +122,7 @@ module fpe_reg_port (
     .q   (req_sync)
   );
 
-  assign access = req_sync && !ack_level && !rst;
+  assign access = req_sync && !ack_level && !rst && !(write_hold && we_hold);
 
   always_ff @(posedge clk) begin
     ack_level <= req_sync && (ack_level || access);

@@ -218,7 +218,49 @@ def bit_packer_fill_rule():
 
     words = fm.pack_line(header, [(64, 0x0123456789ABCDEF), (20, 0xFFFFF)])
     expect(words == [header, 0x0123456789ABCDEF, 0xFFFFF00000000000], "line end fill")
-    expect(fm.pack_line(header, []) == [header], "a line cut at its first block is its header")
+    expect(fm.pack_line(header, []) == [header], "a line with no blocks is its header")
+
+
+def bits_spent(lengths):
+    spent = 64
+    for length in lengths:
+        position = spent % 64
+        spent = spent - position + 64 if position and position + length < 64 else spent + length
+    return spent
+
+
+@check
+def cut_line_end_word():
+    header = 0x8000000000000000
+    expect(fm.pack_line(header, [], cut=True) == [header, 0], "a line cut at its first block is its header and a zero word")
+    expect(fm.pack_line(header, [(64, 0x0123456789ABCDEF)], cut=True) == [header, 0x0123456789ABCDEF, 0],
+           "a cut line whose last word is complete ends with a zero word")
+    expect(fm.pack_line(header, [(40, 0x1122334455)], cut=True) == [header, 0x1122334455 << 24],
+           "a cut line whose last word is partial ends with that word filled")
+
+    # Cut lines of whole runs, both ends and a cut first block among them
+    frames = [(NOISY, 61, 64, 33, (1920, 1920, 15), 0),
+              (NOISY, 62, 2, 1, (0, 0, 0), 0),
+              (NOISY, 63, 16, 1, (0, 0, 0), 0),
+              (NOISY, 64, 3840, 4, (1920, 1920, 15), 0),
+              (TEXTURED, 65, 1024, 8, (300, 3, 0), 0xAAAA)]
+    kinds = {"complete": 0, "partial": 0, "first": 0}
+    for budget in (257, 300, 600, 1024):
+        for steps in (0x531, 0x321, 0x999):
+            encoder, _ = encode_run(frames, budget=budget, steps=steps)
+            for line in encoder.lines:
+                if line.cut_at is None:
+                    continue
+                spent = bits_spent(line.lengths)
+                complete = spent % 64 == 0
+                kinds["complete" if complete else "partial"] += 1
+                kinds["first"] += line.cut_at == 0
+                expect(len(line.words) == -(-spent // 64) + complete,
+                       f"cut line of {spent} bits sent {len(line.words)} words")
+                if complete:
+                    expect(line.words[-1] == 0, "the word after a complete last word is not zero")
+                expect(len(line.words) <= limit_words(line), "the extra word passes the line's limit")
+    expect(all(kinds.values()), f"cut line ends not all exercised: {kinds}")
 
 
 @check
@@ -252,7 +294,7 @@ def line_code_matches_scalar_path():
                 break
             codes.append(options[choice])
             previous = choice
-        words = fm.pack_line(fm.header_word(settings, 3), codes)
+        words = fm.pack_line(fm.header_word(settings, 3), codes, controller.cut)
         expect(words == line.words, f"content {content} budget {budget}: vector and scalar paths differ")
 
 

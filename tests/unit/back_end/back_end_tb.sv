@@ -59,6 +59,10 @@ module back_end_tb
   logic [7:0]  start_blocks;
   logic        choose;
   logic [NUM_QUANTIZERS-1:0][8:0]   code_length;
+  logic [NUM_QUANTIZERS-1:0][4:0]   width_sum;
+  logic [NUM_QUANTIZERS-1:0][8:0]   code_fits;
+  logic        fit_any;
+  logic [4:0]  fit_limit;
   logic [NUM_QUANTIZERS-1:0][255:0] code;
   logic [NUM_QUANTIZERS-1:0]        choice;
   logic        pack_valid;
@@ -67,25 +71,27 @@ module back_end_tb
   logic        pack_end;
   logic        pack_last_block;
   logic [255:0] pack_code;
-  logic [8:0]  pack_shift;
+  logic [4:0][6:0] pack_position;
   logic [2:0]  pack_words;
   logic        pack_push_end;
-  logic [4:0]  queue_room;
+  logic [2:0]  pack_count;
+  logic [4:0]  queue_words;
 
   fpe_block_compressor #(.NUM_QUANTIZERS(NUM_QUANTIZERS)) u_compressor (
     .clk, .rst, .scan_en, .snap,
     .line_avail, .line_slot, .line_pixels, .line_index, .line_tag, .line_frame_last,
     .line_take, .rd_en, .rd_slot, .rd_word, .rd_data, .line_done,
     .start_line, .start_tag, .start_index, .start_frame_last, .start_blocks,
-    .choose, .code_length, .code, .choice, .queue_room
+    .choose, .code_length, .width_sum, .code_fits, .code, .choice, .fit_any, .fit_limit,
+    .queue_words, .pack_valid, .pack_count
   );
 
   fpe_rate_controller #(.NUM_QUANTIZERS(NUM_QUANTIZERS)) u_rate_controller (
     .clk, .rst, .scan_en, .snap,
     .start_line, .start_tag, .start_blocks,
-    .choose, .code_length, .code, .choice,
+    .choose, .code_length, .width_sum, .code_fits, .code, .choice, .fit_any, .fit_limit,
     .pack_valid, .pack_first, .pack_send, .pack_end, .pack_last_block,
-    .pack_code, .pack_shift, .pack_words, .pack_push_end,
+    .pack_code, .pack_position, .pack_words, .pack_push_end, .pack_count,
     .status_overrun_set, .status_guard_set
   );
 
@@ -93,8 +99,8 @@ module back_end_tb
     .clk, .rst, .scan_en, .snap,
     .start_line, .start_tag, .start_index, .start_frame_last,
     .pack_valid, .pack_first, .pack_send, .pack_end, .pack_last_block,
-    .pack_code, .pack_shift, .pack_words, .pack_push_end,
-    .queue_room, .frame_done, .frame_done_tag,
+    .pack_code, .pack_position, .pack_words, .pack_push_end, .pack_count,
+    .queue_words, .frame_done, .frame_done_tag,
     .enc_data, .enc_valid_q, .enc_last, .enc_ready
   );
 
@@ -245,6 +251,7 @@ module back_end_tb
     case (ready_mode)
       0: enc_ready <= 1'b1;
       1: enc_ready <= ($urandom % 100) >= 35;
+      3: enc_ready <= ((cycle * 37 + 11) % 64) >= 4;
       default: begin
         if (low_left > 0) begin
           enc_ready <= 1'b0;

@@ -24,6 +24,7 @@ import fpe_model  # noqa: E402
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_LONG_LOW = 2
+READY_PERIODIC = 3
 
 
 def noisy(rng, pixels):
@@ -196,6 +197,13 @@ def build_tests(quantizers, rng):
         frames.append((settings, frame_lines(rng, [2048, 1024, 1, 2048],
                                              ["flat_then_extreme", "mixed", "noisy", "textured"])))
     add("long_low_ready", READY_LONG_LOW, frames)
+
+    # Full-size blocks with enc_ready low 4 cycles in 64, spread out
+    frames = []
+    for budget in (1024, 1024, 700):
+        settings = frame_settings(rng, budget, quantizers, steps=[1] + [9] * (quantizers - 2))
+        frames.append((settings, frame_lines(rng, [2048, 2048, 1500], ["noisy", "extreme", "mixed"])))
+    add("periodic_ready", READY_PERIODIC, frames)
     return tests
 
 
