@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/base/1_synth.v"
-odb = "build/flow/base/6_final.odb"
-gds = "build/flow/base/6_final.gds"
+odb = "build/flow/base/8_final.odb"
+gds = "build/flow/base/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +46,55 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# Ports that the specification's limits leave without an entry in some mode.
+# Clock and reset pins get the same driver as every other input.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# In functional mode the chain ends are timed with the tightest functional
+# budgets, the pixel input's 380 ps in and the encoded output's 425 ps out.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# In shift mode the functional ports keep their functional budgets
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "enc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "gaze_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,59 @@
+# fpe_encoder: simulation, physical design and sign-off
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_CONFIG := signoff/fpe_encoder.toml
+NUM_QUANTIZERS := 4
+
+.PHONY: all test model-check cases cases-check bench unit unit-front unit-back unit-control \
+        signoff-function signoff-early ci help
+
+all: place
+
+help:
+	@echo "make test           model checks, sign-off function checks, flow to placement, floorplan check"
+	@echo "make bench          top-level bench runs on the RTL (RUNS='workload ...' for some)"
+	@echo "make unit           unit testbenches of the front end, back end and control units"
+	@echo "make place          synthesis, floorplan, power grid, scan and placement (FLOW_RUN=base)"
+
+# Reference model
+model-check:
+	python3 tests/test_model.py
+
+cases:
+	python3 model/gen_cases.py $(NUM_QUANTIZERS) tests/cases
+
+# The committed cases must be what the generator writes today
+cases-check:
+	rm -rf build/cases-check
+	python3 model/gen_cases.py $(NUM_QUANTIZERS) build/cases-check > /dev/null
+	diff -r -x floorplan_bad -x '*.md' tests/cases build/cases-check
+
+# Simulation
+bench:
+	tests/bench/run_bench.sh $(RUNS)
+
+unit: unit-front unit-back unit-control
+
+unit-front:
+	tests/unit/front_end/run_front_end.sh
+
+unit-back:
+	tests/unit/back_end/run_tests.sh build/back/unit $(NUM_QUANTIZERS)
+
+unit-control:
+	$(MAKE) -C tests/unit/control all
+
+# Sign-off
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/$(FLOW_RUN)/5_place.odb --out build/signoff/early
+
+# The command that .ci/run calls
+test: model-check cases-check signoff-function place check-floorplan check-floorplan-bad signoff-early
+
+include flow/flow.mk
+include flow/backend.mk

@@ -1,0 +1,128 @@
+# Physical design of fpe_encoder from the clock tree to the hand-off views, and
+# the back-end checks
+
+export SDC_SHIFT = constraints/fpe_encoder_shift.sdc
+
+CHECK_STAGE ?= 6_cts
+BACKFLOW_DIR := build/backflow/$(FLOW_RUN)
+bad_cases = $(or $(sort $(wildcard tests/cases/backflow_bad/$(1)_*)),$(error no bad case for $(1) in tests/cases/backflow_bad))
+
+.PHONY: cts route finish gds views clock-report vt-share scan-shift reset-xcheck \
+        clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad backflow-bad
+
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+finish gds: $(FLOW_DIR)/8_final.gds
+views: $(FLOW_DIR)/views/fpe_encoder.lef
+
+# The placed database and the synthesized netlist are read as they stand, by
+# content, so the back end never starts a new placement of its own.
+define require
+	@test -f $(1) || { echo "$(1) is missing: run make $(2) FLOW_RUN=$(FLOW_RUN) first"; exit 1; }
+endef
+
+$(FLOW_DIR)/6_cts.odb: FORCE
+	$(call require,$(FLOW_DIR)/5_place.odb,place)
+	@$(STAGE) $(FLOW_DIR)/6_cts.hash $@ \
+	  $(FLOW_DIR)/5_place.odb flow/cts.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  sh -c '$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/6_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/6_cts.log; exit 1; }'
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
+	@$(STAGE) $(FLOW_DIR)/7_route.hash $@ \
+	  $< flow/route.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  sh -c '$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/7_route.log 2>&1 || { tail -20 $(FLOW_DIR)/7_route.log; exit 1; }'
+
+# Fill, final database, DEF, netlist and GDS
+$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_route.odb FORCE
+	@$(STAGE) $(FLOW_DIR)/8_final.hash $@ \
+	  $< flow/finish.tcl $(FLOW_OPENROAD) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -- \
+	  sh -c '$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/8_final.log 2>&1 || { tail -20 $(FLOW_DIR)/8_final.log; exit 1; }'
+
+$(FLOW_DIR)/views/fpe_encoder.lef: $(FLOW_DIR)/8_final.gds FORCE
+	@$(STAGE) $(FLOW_DIR)/views.hash $@ \
+	  $(FLOW_DIR)/8_final.odb flow/views.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  sh -c 'for corner in ff ss; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/views_$$corner.log 2>&1 || \
+	         { tail -20 $(FLOW_DIR)/views_$$corner.log; exit 1; }; done'
+
+# Checks
+# Each writes its stamp only when every line says PASS. CHECK_STAGE names
+# the database that the layout checks read (6_cts by default); they read it
+# as it stands and build no stage themselves.
+CHECK_DB = $(FLOW_DIR)/$(CHECK_STAGE).odb
+
+clock-report:
+	$(call require,$(CHECK_DB),$(subst final,finish,$(word 2,$(subst _, ,$(CHECK_STAGE)))))
+	@CHECK_DB=$(CHECK_DB) STAGE_KEY=$(CHECK_STAGE) $(STAGE) $(BACKFLOW_DIR)/clock_report_$(CHECK_STAGE).hash $(BACKFLOW_DIR)/clock_report_$(CHECK_STAGE).log \
+	  $(CHECK_DB) scripts/clock_report.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  sh -c 'mkdir -p $(BACKFLOW_DIR); $(OPENROAD) scripts/clock_report.tcl > $(BACKFLOW_DIR)/clock_report_$(CHECK_STAGE).log 2>&1; \
+	         status=$$?; grep -E "^(PASS|FAIL|insertion)" $(BACKFLOW_DIR)/clock_report_$(CHECK_STAGE).log; exit $$status'
+
+vt-share:
+	$(call require,$(CHECK_DB),$(subst final,finish,$(word 2,$(subst _, ,$(CHECK_STAGE)))))
+	@CHECK_DB=$(CHECK_DB) STAGE_KEY=$(CHECK_STAGE) $(STAGE) $(BACKFLOW_DIR)/vt_share_$(CHECK_STAGE).hash $(BACKFLOW_DIR)/vt_share_$(CHECK_STAGE).log \
+	  $(CHECK_DB) scripts/vt_share.tcl flow/settings.tcl -- \
+	  sh -c 'mkdir -p $(BACKFLOW_DIR); $(OPENROAD) scripts/vt_share.tcl > $(BACKFLOW_DIR)/vt_share_$(CHECK_STAGE).log 2>&1; \
+	         status=$$?; grep -E "^(PASS|FAIL|cells)" $(BACKFLOW_DIR)/vt_share_$(CHECK_STAGE).log; exit $$status'
+
+SCAN_DIR = $(BACKFLOW_DIR)/scan_shift_$(CHECK_STAGE)
+
+scan-shift:
+	$(call require,$(CHECK_DB),$(subst final,finish,$(word 2,$(subst _, ,$(CHECK_STAGE)))))
+	@STAGE_KEY=$(CHECK_STAGE) $(STAGE) $(SCAN_DIR).hash $(SCAN_DIR)/simulation.log \
+	  $(CHECK_DB) $(FLOW_DIR)/scan_chains.txt $(wildcard scripts/scan_shift/*) tb/models/fakeram_256x128.sv -- \
+	  sh -c 'mkdir -p $(SCAN_DIR) && NETLIST_DB=$(CHECK_DB) NETLIST_OUT=$(SCAN_DIR)/netlist.v $(OPENROAD) scripts/scan_shift/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 && \
+	         sh scripts/scan_shift/run_scan_shift.sh $(SCAN_DIR)/netlist.v $(FLOW_DIR)/scan_chains.txt $(SCAN_DIR)'
+
+reset-xcheck:
+	$(call require,$(FLOW_DIR)/1_synth.v,synth)
+	@$(STAGE) $(BACKFLOW_DIR)/reset_xcheck.hash $(BACKFLOW_DIR)/reset_xcheck/simulation.log \
+	  $(FLOW_DIR)/1_synth.v scripts/reset_xcheck.sh scripts/scan_shift/cell_models.sh tests/reset_xcheck/fpe_reset_xcheck_tb.sv tb/models/fakeram_256x128.sv -- \
+	  sh scripts/reset_xcheck.sh $(FLOW_DIR)/1_synth.v $(BACKFLOW_DIR)/reset_xcheck
+
+# Bad inputs
+# Each case must make its check fail, on the FAIL line or the text named on
+# its first line.
+define expect_failure
+	expected=$$(sed -n 's/^# expect: //p' $(1)); \
+	if grep -q "^PASS" $(2) && ! grep -q "^FAIL" $(2); then echo "$(1): the check passed a bad input"; exit 1; fi; \
+	grep -F -- "$$expected" $(2) | grep -m 3 "" | sed "s|^|$(notdir $(1)): |" || { echo "$(1): no failure on $$expected"; exit 1; }
+endef
+
+clock-report-bad:
+	$(call require,$(FLOW_DIR)/6_cts.odb,cts)
+	@for case in $(call bad_cases,clock_report); do \
+	  bad=$(BACKFLOW_DIR)/bad/$$(basename $$case .tcl); mkdir -p $$bad; \
+	  BAD_IN=$(FLOW_DIR)/6_cts.odb BAD_OUT=$$bad/6_cts.odb $(OPENROAD) $$case > $$bad/break.log 2>&1 || { echo "$$case: could not build the bad database"; exit 1; }; \
+	  CHECK_DB=$$bad/6_cts.odb $(OPENROAD) scripts/clock_report.tcl > $$bad/check.log 2>&1 && { echo "$$case: the check passed a bad database"; exit 1; }; \
+	  $(call expect_failure,$$case,$$bad/check.log); \
+	done
+
+vt-share-bad:
+	$(call require,$(FLOW_DIR)/6_cts.odb,cts)
+	@for case in $(call bad_cases,vt_share); do \
+	  bad=$(BACKFLOW_DIR)/bad/$$(basename $$case .tcl); mkdir -p $$bad; \
+	  BAD_IN=$(FLOW_DIR)/6_cts.odb BAD_OUT=$$bad/6_cts.odb $(OPENROAD) $$case > $$bad/break.log 2>&1 || { echo "$$case: could not build the bad database"; exit 1; }; \
+	  CHECK_DB=$$bad/6_cts.odb $(OPENROAD) scripts/vt_share.tcl > $$bad/check.log 2>&1 && { echo "$$case: the check passed a bad database"; exit 1; }; \
+	  $(call expect_failure,$$case,$$bad/check.log); \
+	done
+
+scan-shift-bad:
+	$(call require,$(FLOW_DIR)/5_place.odb,place)
+	@for case in $(call bad_cases,scan_shift); do \
+	  bad=$(BACKFLOW_DIR)/bad/$$(basename $$case .tcl); mkdir -p $$bad; \
+	  BAD_IN=$(FLOW_DIR)/5_place.odb BAD_CHAINS=$(FLOW_DIR)/scan_chains.txt BAD_OUT=$$bad/netlist.v \
+	    $(OPENROAD) $$case > $$bad/break.log 2>&1 || { echo "$$case: could not build the bad netlist"; exit 1; }; \
+	  sh scripts/scan_shift/run_scan_shift.sh $$bad/netlist.v $(FLOW_DIR)/scan_chains.txt $$bad > $$bad/check.log 2>&1 && { echo "$$case: the check passed a bad netlist"; exit 1; }; \
+	  $(call expect_failure,$$case,$$bad/check.log); \
+	done
+
+reset-xcheck-bad:
+	$(call require,$(FLOW_DIR)/1_synth.v,synth)
+	@for case in $(call bad_cases,reset_xcheck); do \
+	  bad=$(BACKFLOW_DIR)/bad/$$(basename $$case .py); mkdir -p $$bad; \
+	  python3 $$case $(FLOW_DIR)/1_synth.v $$bad/1_synth.v > $$bad/break.log 2>&1 || { echo "$$case: could not build the bad netlist"; exit 1; }; \
+	  sh scripts/reset_xcheck.sh $$bad/1_synth.v $$bad > $$bad/check.log 2>&1 && { echo "$$case: the check passed a bad netlist"; exit 1; }; \
+	  $(call expect_failure,$$case,$$bad/check.log); \
+	done
+
+backflow-bad: clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad

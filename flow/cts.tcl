@@ -1,0 +1,358 @@
+source flow/common.tcl
+
+read_db $run_dir/5_place.odb
+read_corner_libs
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform estimates clock wires at 51 ohm/um, nearly three times M5, on
+# which the tree is routed.
+set_wire_rc -clock -layer M5
+
+set reports $run_dir/reports
+set block [ord::get_db_block]
+
+proc timing_line {channel label} {
+  set line [format "%-22s setup ss: wns %8.1f ps, tns %10.1f ps   hold ff: wns %7.1f ps, tns %8.1f ps" $label \
+    [sta::worst_slack -scene ss -max] [sta::total_negative_slack -scene ss -max] \
+    [sta::worst_slack -scene ff -min] [sta::total_negative_slack -scene ff -min]]
+  puts $channel $line
+  puts $line
+}
+
+set timing [open $reports/cts_timing.txt w]
+estimate_parasitics -placement
+timing_line $timing "placed, ideal clocks"
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Clock gate clones
+# A gate with hundreds of registers spread over 100 to 200 um got a subtree
+# three or four buffers deep, so its clock pin led its registers by 130 to
+# 200 ps and subtree latencies differed by 60 ps. Each gate is cloned so that
+# every copy drives one compact cluster of its registers through one leaf;
+# the copies share the enable, test enable and clock nets of the original.
+set clone_sinks 24
+set clone_span 30.0
+
+proc sink_clusters {sinks max_sinks max_span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && $width + $height <= $max_span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+                 [sink_clusters [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+set gate_count 0
+set clone_count 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  incr gate_count
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks [list $iterm {*}[pin_location $iterm]]
+  }
+  if {[llength $sinks] < 2} continue
+  set clusters [sink_clusters $sinks $clone_sinks $clone_span]
+  if {[llength $clusters] < 2} continue
+
+  # The original keeps the cluster nearest to it
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_x [microns $gate_x]
+  set gate_y [microns $gate_y]
+  set centres {}
+  set nearest 0
+  set nearest_distance 1e30
+  foreach cluster $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $cluster {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set centre [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+    set distance [expr {abs([lindex $centre 0] - $gate_x) + abs([lindex $centre 1] - $gate_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [llength $centres]
+      set nearest_distance $distance
+    }
+    lappend centres $centre
+  }
+
+  set copy 0
+  foreach cluster $clusters centre $centres {
+    if {$copy == $nearest} {
+      incr copy
+      continue
+    }
+    set clone [odb::dbInst_create $block $master [$gate getName]_clone$copy]
+    set clone_net [odb::dbNet_create $block [$gated_net getName]_clone$copy]
+    $clone_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign $centre x y
+    $clone setLocation [dbu $x] [dbu $y]
+    $clone setPlacementStatus PLACED
+    incr clone_count
+    incr copy
+  }
+}
+puts "cts: $clone_count clones of $gate_count clock gates"
+
+# Legal positions for the clones, and buffers on the enable and test-enable
+# nets that now reach them all. The case analysis on scan_en hides the test
+# enables from repair_design, as in placement.
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+timing_line $timing "gates cloned"
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocked SRAMs far
+# ahead of their registers. Take them off the clock for the build and hang
+# them on the register tree afterwards.
+set sram_clock_nets {}
+foreach inst [sram_instances] {
+  set iterm [$inst findITerm clk]
+  dict set sram_clock_nets [$inst getName] [$iterm getNet]
+  $iterm disconnect
+}
+
+# Clock trees
+# Leaf clusters match the gate clones, so each clone drives one leaf. The
+# builder finds no layout for its LVT dummy loads (CTS-0118), so it balances
+# without them.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size $clone_sinks -sink_clustering_max_diameter $clone_span \
+  -repair_clock_nets -dont_use_dummy_load
+report_cts -out_file $reports/cts_builder.txt
+
+# Clock arrival at a pin: {corner picoseconds} for its rising edge
+proc rise_arrival {pin clock} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found $clock]} {
+    return {}
+  }
+  return [dict map {corner seconds} [dict get $found $clock] {expr {$seconds * 1e12}}]
+}
+
+# Buffered nets of a clock, root first, without the gated branches
+proc tree_nets {root_net} {
+  set nets [list $root_net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![string match BUF* [$master getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock pins of the registers that feed an SRAM or take its read data
+proc sram_registers {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "clk"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $pin
+    } else {
+      lappend inputs $pin
+    }
+  }
+  set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                    [get_fanout -from $outputs -endpoints_only -only_cells]]
+  set pins {}
+  foreach cell $cells {
+    set db_inst [sta::sta_to_db_inst $cell]
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A new buffer between a pin and its net, left for detailed placement to legalize
+proc buffer_pin {iterm master_name name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  set input_net [$iterm getNet]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $iterm connect $output_net
+  return $buffer
+}
+
+# SRAMs onto the register tree, about 60 ps ahead of their registers at SS.
+# Each SRAM gets a buffer of its own, fed from the tree net whose sink
+# nearest the SRAM arrives one buffer delay ahead of the target; the buffer
+# keeps the SRAM's pin load off the tree. Buffers at the pin make up any lead
+# beyond the target.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_lead_ps 60.0
+set buffer_delay_ps 30.0
+set sram_report {}
+dict for {name old_net} $sram_clock_nets {
+  set clock [$old_net getName]
+  if {![llength [get_clocks -quiet $clock]]} {
+    error "cts: $name is clocked by $clock, which is no clock port"
+  }
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  lassign [pin_location $iterm] sram_x sram_y
+
+  set arrivals {}
+  foreach pin [sram_registers $inst] {
+    set arrival [rise_arrival $pin $clock]
+    if {[dict exists $arrival ss]} {
+      lappend arrivals [dict get $arrival ss]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts: no clocked register reaches $name"
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$register_mean - $sram_lead_ps - $buffer_delay_ps}]
+
+  set best ""
+  set best_distance 1e30
+  foreach net [lrange [tree_nets $old_net] 1 end] {
+    set nearest ""
+    set distance 1e30
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [pin_location $sink] x y
+      if {abs($x - $sram_x) + abs($y - $sram_y) < $distance} {
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        set nearest $sink
+      }
+    }
+    if {$nearest eq "" || $distance >= $best_distance} continue
+    set arrival [rise_arrival [sta::find_pin [$nearest getName]] $clock]
+    if {![dict exists $arrival ss]} continue
+    set early [expr {$target - [dict get $arrival ss]}]
+    if {$early < -8.0 || $early > 30.0} continue
+    set best $net
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "cts: no net of the $clock tree arrives near [format %.0f $target] ps for $name"
+  }
+  $iterm connect $best
+  set buffer_name [string map {. _ \\ {} \[ _ \] _} $name]_clock
+  set buffer [buffer_pin $iterm BUFx8_ASAP7_75t_L $buffer_name $sram_x $sram_y]
+  estimate_parasitics -placement
+  set sram_pin [sta::find_pin [$iterm getName]]
+  set sram_arrival [dict get [rise_arrival $sram_pin $clock] ss]
+  set lead [expr {$register_mean - $sram_arrival}]
+
+  # The next SRAM's buffer is assumed as slow as this one
+  set buffer_input [sta::find_pin [[$buffer findITerm A] getName]]
+  set buffer_delay_ps [expr {$sram_arrival - [dict get [rise_arrival $buffer_input $clock] ss]}]
+
+  set added 0
+  while {$lead > $sram_lead_ps + 12.0 && $added < 3} {
+    incr added
+    buffer_pin $iterm BUFx4_ASAP7_75t_L ${buffer_name}_skew$added $sram_x $sram_y
+    estimate_parasitics -placement
+    set sram_pin [sta::find_pin [$iterm getName]]
+    set lead [expr {$register_mean - [dict get [rise_arrival $sram_pin $clock] ss]}]
+  }
+  lappend sram_report [format "%-44s %-9s lead %5.1f ps over %4d registers (mean %.1f ps), from %s, %d skew buffers" \
+    $name $clock $lead [llength $arrivals] $register_mean [$best getName] $added]
+  puts "cts: [lindex $sram_report end]"
+}
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+timing_line $timing "tree built"
+
+# Setup at SS, hold at FF
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -skip_last_gasp
+unset_dont_use $slvt_cells
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+timing_line $timing "repaired"
+close $timing
+
+write_db $run_dir/6_cts.odb
+
+# Reports
+set channel [open $reports/cts_clocks.txt w]
+foreach clock {clk_core clk_reg} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach corner {ss ff} {
+    set latencies {}
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} {
+        lappend latencies [expr {[dict get $corners $corner] * 1e12}]
+      }
+    }
+    puts $channel [format "%-8s %s: %5d sinks, latency mean %6.1f ps, min %6.1f, max %6.1f, skew %5.1f ps" \
+      $clock $corner [llength $latencies] [expr {[dict get $means $corner] * 1e12}] \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+      [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
+  }
+}
+puts $channel "SRAM clock pins against their registers at ss (before timing repair)"
+foreach line $sram_report {
+  puts $channel "  $line"
+}
+close $channel
+puts [exec cat $reports/cts_timing.txt $reports/cts_clocks.txt]
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/cts_hold_paths.txt
+report_clock_skew -scenes {ss ff} -digits 1 > $reports/cts_skew.txt
