@@ -262,13 +262,22 @@ module fpe_bit_packer
     end
   end
 
+  // enc_last is a control pin, so it has a known value from reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enc_last <= 1'b0;
+    end else if (output_free && skid_valid) begin
+      enc_last <= skid_last;
+    end else if (output_free && offer_take) begin
+      enc_last <= offer_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (output_free && skid_valid) begin
       enc_data <= skid_data;
-      enc_last <= skid_last;
     end else if (output_free && offer_take) begin
       enc_data <= offer_data;
-      enc_last <= offer_last;
     end
     if (!skid_valid && offer_take && !output_free) begin
       skid_data <= offer_data;

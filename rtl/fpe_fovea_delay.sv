@@ -23,9 +23,9 @@ module fpe_fovea_delay (
   output logic        px_tag
 );
 
-  // Cycles from zone_ to column_value: four in the row pass, three in the line
-  // store and four in the column pass.
-  localparam int Depth = 11;
+  // Cycles from zone_ to column_value: five in the row pass, three in the line
+  // store and five in the column pass.
+  localparam int Depth = 13;
 
   typedef struct packed {
     logic [59:0] data;
@@ -36,6 +36,14 @@ module fpe_fovea_delay (
     logic [1:0]  keep;
   } beat_t;
 
+  // Local reset
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= rst;
+  end
+
+  // Delay line
   logic [Depth:0] valid;
   beat_t          beat [Depth + 1];
 
@@ -44,7 +52,7 @@ module fpe_fovea_delay (
                       fovea: zone_fovea, keep: zone_keep};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       valid[Depth:1] <= '0;
     end else begin
       valid[Depth:1] <= valid[Depth-1:0];
@@ -54,7 +62,7 @@ module fpe_fovea_delay (
   for (genvar stage = 1; stage <= Depth; stage++) begin : g_stage
     logic stage_clk;
 
-    fpe_clock_gate u_gate (.clk(clk), .enable(valid[stage - 1] | rst), .test_enable(scan_en), .gated_clk(stage_clk));
+    fpe_clock_gate u_gate (.clk(clk), .enable(valid[stage - 1] | reset_local), .test_enable(scan_en), .gated_clk(stage_clk));
 
     always_ff @(posedge stage_clk) begin
       beat[stage] <= beat[stage - 1];
@@ -64,10 +72,10 @@ module fpe_fovea_delay (
   // Output
   logic out_clk;
 
-  fpe_clock_gate u_out_gate (.clk(clk), .enable(valid[Depth] | rst), .test_enable(scan_en), .gated_clk(out_clk));
+  fpe_clock_gate u_out_gate (.clk(clk), .enable(valid[Depth] | reset_local), .test_enable(scan_en), .gated_clk(out_clk));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       px_beat <= 1'b0;
     end else begin
       px_beat <= valid[Depth];
@@ -85,7 +93,7 @@ module fpe_fovea_delay (
 
   // Checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!reset_local) begin
       assert (column_valid == valid[Depth]);
     end
   end

@@ -1,9 +1,9 @@
 // Packs the kept pixels of each frame into 128-bit words and 2,048-pixel
 // packed lines, and keeps the lines in a two-line ring over four SRAMs for
-// the compressor. Words pass through a write queue, which waits for the
-// compressor to read the old word of a ring position and for an SRAM cycle
-// without a compressor read. Lines are offered in order once their last word
-// is written, and the compressor's reads go straight to the SRAM pins.
+// the compressor. Words pass through a push register and a write queue, which
+// waits for the compressor to read the old word of a ring position and for an
+// SRAM cycle without a compressor read. Lines are offered in order once their
+// last word is written, and the compressor's reads go straight to the SRAM pins.
 
 module fpe_line_packer
   import fpe_pkg::*;
@@ -35,7 +35,8 @@ module fpe_line_packer
 );
 
   // The reserve below plus five words of lag, which a frame's first line can
-  // build up while it trails the compressor's reads of the line before
+  // build up while it trails the compressor's reads of the line before. A word
+  // in the push register already counts against the queue.
   localparam int QUEUE_DEPTH = 26;
   localparam int QUEUE_BITS = 5;
   localparam int LINE_QUEUE_DEPTH = 4;
@@ -58,12 +59,22 @@ module fpe_line_packer
     logic        frame_last;
   } line_info_t;
 
+  // Local reset
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= rst;
+  end
+
   // Input register
+  // The pixel count, the left pixel and the frame flags of a beat are formed
+  // ahead of the register, to keep them off the packing decision.
   logic        beat_q;
-  logic [1:0]  keep_q;
-  logic [59:0] data_q;
-  logic        first_q;
-  logic        last_q;
+  logic [1:0]  kept;
+  logic        frame_first;
+  logic        frame_last;
+  logic [29:0] pixel0;
+  logic [29:0] pixel1;
   logic        tag_q;
   logic        input_clk;
 
@@ -75,17 +86,22 @@ module fpe_line_packer
   );
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_local) begin
       beat_q <= 1'b0;
-    else
+      kept <= 2'd0;
+      frame_first <= 1'b0;
+      frame_last <= 1'b0;
+    end else begin
       beat_q <= px_beat;
+      kept <= px_beat ? {1'b0, px_keep[0]} + {1'b0, px_keep[1]} : 2'd0;
+      frame_first <= px_beat & px_first;
+      frame_last <= px_beat & px_last;
+    end
   end
 
   always_ff @(posedge input_clk) begin
-    keep_q <= px_keep;
-    data_q <= px_data;
-    first_q <= px_first;
-    last_q <= px_last;
+    pixel0 <= px_keep[0] ? px_data[29:0] : px_data[59:30];
+    pixel1 <= px_data[59:30];
     tag_q <= px_tag;
   end
 
@@ -113,18 +129,6 @@ module fpe_line_packer
   logic             push_last;
   line_info_t       push_info;
 
-  logic [1:0]       kept;
-  logic [29:0]      pixel0;
-  logic [29:0]      pixel1;
-  logic             frame_first;
-  logic             frame_last;
-
-  assign kept = beat_q ? ({1'b0, keep_q[0]} + {1'b0, keep_q[1]}) : 2'd0;
-  assign pixel0 = keep_q[0] ? data_q[29:0] : data_q[59:30];
-  assign pixel1 = data_q[59:30];
-  assign frame_first = beat_q & first_q;
-  assign frame_last = beat_q & last_q;
-
   // Every path pushes at most one word a cycle. A closed word that meets
   // another push waits one cycle in the hold register, and the hold register
   // is only ever full while the accumulator is empty.
@@ -132,6 +136,8 @@ module fpe_line_packer
     logic [4:0][29:0] lanes;
     logic [2:0]       total;
     logic             word_done;
+    logic             line_empty;
+    logic             line_almost;
 
     acc_data_next = acc_data;
     acc_count_next = acc_count;
@@ -146,6 +152,10 @@ module fpe_line_packer
     push_last = 1'b0;
     push_info = hold_info;
     word_done = 1'b0;
+
+    // The count compares follow open_pixels_next, taken from the register
+    line_empty = open_pixels == 12'd0;
+    line_almost = open_pixels == 12'(PACKED_LINE_PIXELS - 1);
 
     // Closed word from the last cycle
     if (hold_state == HOLD_CLOSED) begin
@@ -171,6 +181,8 @@ module fpe_line_packer
       acc_count_next = 2'd0;
       open_pixels_next = 12'd0;
       open_index_next = 13'd0;
+      line_empty = 1'b1;
+      line_almost = 1'b0;
     end
 
     // A held full word learns that its line goes on
@@ -183,6 +195,8 @@ module fpe_line_packer
         push_info = '{open_pixels, open_index, open_tag, 1'b0};
         open_pixels_next = 12'd0;
         open_index_next = open_index + 13'd1;
+        line_empty = 1'b1;
+        line_almost = 1'b0;
       end
     end
 
@@ -192,7 +206,7 @@ module fpe_line_packer
     lanes[acc_count_next + 3'd1] = pixel1;
     total = {1'b0, acc_count_next} + {1'b0, kept};
 
-    if (kept != 2'd0 && open_pixels_next == 12'd0)
+    if (kept != 2'd0 && line_empty)
       open_tag_next = tag_q;
 
     if (kept != 2'd0) begin
@@ -210,7 +224,7 @@ module fpe_line_packer
         push_data = lanes[3:0];
         acc_data_next[0] = lanes[4];
         acc_count_next = 2'd1;
-        if (open_pixels_next == 12'(PACKED_LINE_PIXELS - 1)) begin
+        if (line_almost) begin
           push_last = 1'b1;
           push_info = '{12'(PACKED_LINE_PIXELS), open_index_next, open_tag_next, 1'b0};
           open_pixels_next = 12'd1;
@@ -256,7 +270,7 @@ module fpe_line_packer
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       acc_count <= 2'd0;
       hold_state <= HOLD_EMPTY;
       open_pixels <= 12'd0;
@@ -286,13 +300,45 @@ module fpe_line_packer
     open_tag <= open_tag_next;
   end
 
+  // Push register
+  logic         push_valid;
+  logic [119:0] push_word;
+  logic         push_word_last;
+  line_info_t   push_word_info;
+  logic         push_clk;
+
+  fpe_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset_local)
+      push_valid <= 1'b0;
+    else
+      push_valid <= push;
+  end
+
+  always_ff @(posedge push_clk) begin
+    push_word <= push_data;
+    push_word_last <= push_last;
+    push_word_info <= push_info;
+  end
+
   // Write queue
+  // Head and tail are one-hot, so an entry's enable is one gate from a flop
+  // and the head entry is read through an AND-OR.
   logic [QUEUE_DEPTH-1:0][119:0] queue_data;
   logic [QUEUE_DEPTH-1:0]        queue_last;
-  logic [QUEUE_BITS-1:0]         queue_head;
-  logic [QUEUE_BITS-1:0]         queue_tail;
+  logic [QUEUE_DEPTH-1:0]        queue_head;
+  logic [QUEUE_DEPTH-1:0]        queue_tail;
   logic [QUEUE_BITS-1:0]         queue_count;
-  logic [QUEUE_BITS-1:0]         queue_count_next;
+  logic [QUEUE_BITS-1:0]         queue_level;
+  logic [119:0]                  head_data;
+  logic                          head_last;
+  logic                          space_next;
   logic                          pop;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
@@ -302,35 +348,73 @@ module fpe_line_packer
 
     fpe_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && queue_tail == QUEUE_BITS'(i)),
+      .enable      (push_valid & queue_tail[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= push_data;
-      entry_last <= push_last;
+      entry_data <= push_word;
+      entry_last <= push_word_last;
     end
 
     assign queue_data[i] = entry_data;
     assign queue_last[i] = entry_last;
   end
 
-  assign queue_count_next = queue_count + QUEUE_BITS'(push) - QUEUE_BITS'(pop);
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_data = head_data | (queue_data[i] & {120{queue_head[i]}});
+      head_last = head_last | (queue_last[i] & queue_head[i]);
+    end
+  end
+
+  // The level counts the push register and the queue. Its three possible
+  // next values are compared before push and pop are known.
+  localparam int SPACE_LIMIT = QUEUE_DEPTH - SPACE_RESERVE;
+
+  logic [QUEUE_BITS-1:0] count_next;
+  logic [QUEUE_BITS-1:0] level_next;
+
+  always_comb begin
+    case ({push, pop})
+      2'b10: begin
+        level_next = queue_level + 1'b1;
+        space_next = queue_level < QUEUE_BITS'(SPACE_LIMIT);
+      end
+      2'b01: begin
+        level_next = queue_level - 1'b1;
+        space_next = queue_level <= QUEUE_BITS'(SPACE_LIMIT + 1);
+      end
+      default: begin
+        level_next = queue_level;
+        space_next = queue_level <= QUEUE_BITS'(SPACE_LIMIT);
+      end
+    endcase
+    case ({push_valid, pop})
+      2'b10:   count_next = queue_count + 1'b1;
+      2'b01:   count_next = queue_count - 1'b1;
+      default: count_next = queue_count;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_head <= '0;
-      queue_tail <= '0;
+    if (reset_local) begin
+      queue_head <= QUEUE_DEPTH'(1);
+      queue_tail <= QUEUE_DEPTH'(1);
       queue_count <= '0;
+      queue_level <= '0;
       pack_space_ok <= 1'b1;
     end else begin
-      if (push)
-        queue_tail <= (queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_tail + 1'b1;
+      if (push_valid)
+        queue_tail <= {queue_tail[QUEUE_DEPTH-2:0], queue_tail[QUEUE_DEPTH-1]};
       if (pop)
-        queue_head <= (queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
-      queue_count <= queue_count_next;
-      pack_space_ok <= queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH - SPACE_RESERVE);
+        queue_head <= {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
+      queue_count <= count_next;
+      queue_level <= level_next;
+      pack_space_ok <= space_next;
     end
   end
 
@@ -341,6 +425,7 @@ module fpe_line_packer
   logic [2:0]                        queued_lines;
   logic [2:0]                        ready_lines;
   logic [2:0]                        ready_lines_next;
+  logic                              avail_next;
   logic                              line_written;
 
   for (genvar i = 0; i < LINE_QUEUE_DEPTH; i++) begin : g_line_queue
@@ -349,13 +434,13 @@ module fpe_line_packer
 
     fpe_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && push_last && close_count == 2'(i)),
+      .enable      (push_valid && push_word_last && close_count == 2'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_info <= push_info;
+      entry_info <= push_word_info;
     end
 
     assign line_queue[i] = entry_info;
@@ -363,21 +448,29 @@ module fpe_line_packer
 
   assign ready_lines_next = ready_lines + 3'(line_written) - 3'(line_take);
 
+  always_comb begin
+    case ({line_written, line_take})
+      2'b10:   avail_next = 1'b1;
+      2'b01:   avail_next = ready_lines > 3'd1;
+      default: avail_next = ready_lines != 3'd0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       close_count <= 2'd0;
       take_count <= 2'd0;
       queued_lines <= 3'd0;
       ready_lines <= 3'd0;
       line_avail <= 1'b0;
     end else begin
-      if (push && push_last)
+      if (push_valid && push_word_last)
         close_count <= close_count + 2'd1;
       if (line_take)
         take_count <= take_count + 2'd1;
-      queued_lines <= queued_lines + 3'(push && push_last) - 3'(line_take);
+      queued_lines <= queued_lines + 3'(push_valid && push_word_last) - 3'(line_take);
       ready_lines <= ready_lines_next;
-      line_avail <= ready_lines_next != 3'd0;
+      line_avail <= avail_next;
     end
   end
 
@@ -392,7 +485,7 @@ module fpe_line_packer
   logic [1:0][9:0] read_top;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       done_count <= 2'd0;
       read_top <= '0;
     end else begin
@@ -408,13 +501,27 @@ module fpe_line_packer
   end
 
   // Ring position of the queue head
+  // The free check is registered. It is worked out for the head word and for
+  // the word after it, and the pop selects. A cycle late is safe, because the
+  // compressor's reads and line ends only ever free more positions.
   logic [1:0] pop_line;
   logic [8:0] pop_word;
   logic [1:0] lines_ahead;
+  logic [1:0] lines_ahead_next;
+  logic       free_here;
+  logic       free_after;
   logic       position_free;
 
   assign lines_ahead = pop_line - done_count;
-  assign position_free = !lines_ahead[1] || (lines_ahead == 2'd2 && {1'b0, pop_word} < read_top[pop_line[0]]);
+  assign lines_ahead_next = lines_ahead + 2'd1;
+  assign free_here = !lines_ahead[1] || (lines_ahead == 2'd2 && {1'b0, pop_word} < read_top[pop_line[0]]);
+
+  always_comb begin
+    if (head_last)
+      free_after = !lines_ahead_next[1] || (lines_ahead_next == 2'd2 && read_top[~pop_line[0]] != 10'd0);
+    else
+      free_after = !lines_ahead[1] || (lines_ahead == 2'd2 && {1'b0, pop_word} + 10'd1 < read_top[pop_line[0]]);
+  end
 
   // Write register
   logic         write_valid;
@@ -443,22 +550,24 @@ module fpe_line_packer
   );
 
   always_ff @(posedge write_clk) begin
-    write_data <= queue_data[queue_head];
+    write_data <= head_data;
     write_sram <= {pop_line[0], pop_word[0]};
     write_addr <= pop_word[8:1];
-    write_last <= queue_last[queue_head];
+    write_last <= head_last;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       write_valid <= 1'b0;
       pop_line <= 2'd0;
       pop_word <= 9'd0;
+      position_free <= 1'b1;
       write_wait <= '0;
     end else begin
       write_valid <= pop || (write_valid && !write_issue);
+      position_free <= pop ? free_after : free_here;
       if (pop) begin
-        if (queue_last[queue_head]) begin
+        if (head_last) begin
           pop_line <= pop_line + 2'd1;
           pop_word <= 9'd0;
         end else begin
@@ -501,7 +610,7 @@ module fpe_line_packer
   logic         read_clk;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (reset_local)
       read_valid <= 1'b0;
     else
       read_valid <= rd_en;
@@ -526,9 +635,10 @@ module fpe_line_packer
 
   // Bounds
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      write_queue_bound: assert (!push || pop || queue_count != QUEUE_BITS'(QUEUE_DEPTH));
-      line_queue_bound: assert (!(push && push_last) || line_take || queued_lines != 3'(LINE_QUEUE_DEPTH));
+    if (!reset_local) begin
+      write_queue_bound: assert (!push_valid || pop || queue_count != QUEUE_BITS'(QUEUE_DEPTH));
+      write_level_bound: assert (!push || pop || queue_level != QUEUE_BITS'(QUEUE_DEPTH));
+      line_queue_bound: assert (!(push_valid && push_word_last) || line_take || queued_lines != 3'(LINE_QUEUE_DEPTH));
       take_when_ready: assert (!line_take || ready_lines != 3'd0);
     end
   end

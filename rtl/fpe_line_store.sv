@@ -25,6 +25,13 @@ module fpe_line_store (
   output logic             tap_factor4
 );
 
+  // Local reset
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= rst;
+  end
+
   typedef struct packed {
     logic [8:0]  word;
     logic [1:0]  lane;
@@ -68,7 +75,7 @@ module fpe_line_store (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       store_q   <= 2'd0;
       level_q   <= 2'd0;
       last_word <= '0;
@@ -91,7 +98,7 @@ module fpe_line_store (
 
     fpe_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((row_valid & (row_x[1:0] == lane)) | rst),
+      .enable     ((row_valid & (row_x[1:0] == lane)) | reset_local),
       .test_enable(scan_en),
       .gated_clk  (lane_clk)
     );
@@ -115,7 +122,7 @@ module fpe_line_store (
   logic [2:0] read_b;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       valid_b <= 1'b0;
       valid_c <= 1'b0;
       valid_d <= 1'b0;
@@ -132,9 +139,9 @@ module fpe_line_store (
   logic beat_c_clk;
   logic beat_d_clk;
 
-  fpe_clock_gate u_beat_b_gate (.clk(clk), .enable(row_valid | rst), .test_enable(scan_en), .gated_clk(beat_b_clk));
-  fpe_clock_gate u_beat_c_gate (.clk(clk), .enable(valid_b | rst),   .test_enable(scan_en), .gated_clk(beat_c_clk));
-  fpe_clock_gate u_beat_d_gate (.clk(clk), .enable(valid_c | rst),   .test_enable(scan_en), .gated_clk(beat_d_clk));
+  fpe_clock_gate u_beat_b_gate (.clk(clk), .enable(row_valid | reset_local), .test_enable(scan_en), .gated_clk(beat_b_clk));
+  fpe_clock_gate u_beat_c_gate (.clk(clk), .enable(valid_b | reset_local),   .test_enable(scan_en), .gated_clk(beat_c_clk));
+  fpe_clock_gate u_beat_d_gate (.clk(clk), .enable(valid_c | reset_local),   .test_enable(scan_en), .gated_clk(beat_d_clk));
 
   always_ff @(posedge beat_b_clk) begin
     beat_b <= '{word: row_x[10:2], lane: row_x[1:0], store: store_a, level: level_a,
@@ -196,7 +203,7 @@ module fpe_line_store (
   for (genvar store = 0; store < 3; store++) begin : g_read_register
     logic read_clk;
 
-    fpe_clock_gate u_gate (.clk(clk), .enable(read_c[store] | rst), .test_enable(scan_en), .gated_clk(read_clk));
+    fpe_clock_gate u_gate (.clk(clk), .enable(read_c[store] | reset_local), .test_enable(scan_en), .gated_clk(read_clk));
 
     always_ff @(posedge read_clk) begin
       read_word[store] <= beat_c.word[8] ? read_data[store][1][119:0] : read_data[store][0][119:0];
@@ -218,7 +225,7 @@ module fpe_line_store (
       assign tail_write = valid_d & (beat_d.store == 2'(store)) & (beat_d.lane == lane)
                           & ((beat_d.level != 2'd3) | hit_d[store]);
 
-      fpe_clock_gate u_gate (.clk(clk), .enable(tail_write | rst), .test_enable(scan_en), .gated_clk(tail_clk));
+      fpe_clock_gate u_gate (.clk(clk), .enable(tail_write | reset_local), .test_enable(scan_en), .gated_clk(tail_clk));
 
       always_ff @(posedge tail_clk) begin
         tail[store][lane] <= beat_d.value;
@@ -226,31 +233,75 @@ module fpe_line_store (
     end
   end
 
-  // Column window
-  logic [2:0][29:0] stored;
-  logic [29:0]      line_1;
-  logic [29:0]      line_2;
-  logic [29:0]      line_3;
+  // Column window selects, stage C
+  // Each window line takes the stored line of its distance, or the nearest one
+  // that the frame has, or the beat's own value on the frame's first line. The
+  // choice is made here and registered one-hot, so stage D is a plain AND-OR.
+  logic [2:0][2:0] take_tail_c;
+  logic [2:0][2:0] take_read_c;
+  logic [2:0]      take_value_c;
+  logic [2:0][2:0] take_tail_d;
+  logic [2:0][2:0] take_read_d;
+  logic [2:0]      take_value_d;
+  logic [3:0]      lane_d;
 
   always_comb begin
-    for (int store = 0; store < 3; store++) begin
-      stored[store] = hit_d[store] ? tail[store][beat_d.lane] : read_word[store][beat_d.lane];
+    for (int k = 0; k < 3; k++) begin
+      logic [1:0] back;
+      logic [1:0] source;
+      back = (beat_c.level < 2'(3 - k)) ? beat_c.level : 2'(3 - k);
+      if (back == 2'd1) begin
+        source = store_before(beat_c.store);
+      end else if (back == 2'd2) begin
+        source = store_after(beat_c.store);
+      end else begin
+        source = beat_c.store;
+      end
+      take_value_c[k] = back == 2'd0;
+      for (int store = 0; store < 3; store++) begin
+        take_tail_c[k][store] = (back != 2'd0) && (source == 2'(store)) && hit_c[store];
+        take_read_c[k][store] = (back != 2'd0) && (source == 2'(store)) && !hit_c[store];
+      end
     end
   end
 
-  assign line_1 = stored[store_before(beat_d.store)];
-  assign line_2 = stored[store_after(beat_d.store)];
-  assign line_3 = stored[beat_d.store];
+  always_ff @(posedge beat_d_clk) begin
+    take_tail_d  <= take_tail_c;
+    take_read_d  <= take_read_c;
+    take_value_d <= take_value_c;
+    lane_d       <= 4'b0001 << beat_c.lane;
+  end
+
+  // Column window
+  logic [2:0][29:0] tail_lane;
+  logic [2:0][29:0] read_lane;
+  logic [2:0][29:0] window_line;
+
+  always_comb begin
+    for (int store = 0; store < 3; store++) begin
+      tail_lane[store] = '0;
+      read_lane[store] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        tail_lane[store] = tail_lane[store] | (tail[store][lane] & {30{lane_d[lane]}});
+        read_lane[store] = read_lane[store] | (read_word[store][lane] & {30{lane_d[lane]}});
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      window_line[k] = beat_d.value & {30{take_value_d[k]}};
+      for (int store = 0; store < 3; store++) begin
+        window_line[k] = window_line[k] | (tail_lane[store] & {30{take_tail_d[k][store]}})
+                         | (read_lane[store] & {30{take_read_d[k][store]}});
+      end
+    end
+  end
 
   assign tap_next_first = valid_c & beat_c.first;
   assign tap_next_tag   = beat_c.tag;
 
   assign tap_valid    = valid_d;
   assign tap_factor4  = beat_d.factor4;
-  assign tap_value[3] = beat_d.value;
-  assign tap_value[2] = (beat_d.level >= 2'd1) ? line_1 : tap_value[3];
-  assign tap_value[1] = (beat_d.level >= 2'd2) ? line_2 : tap_value[2];
-  assign tap_value[0] = (beat_d.level == 2'd3) ? line_3 : tap_value[1];
+  assign tap_value[3]   = beat_d.value;
+  assign tap_value[2:0] = window_line;
 
   // Checks
   logic [2:0][1:0] sram_read;
@@ -266,7 +317,7 @@ module fpe_line_store (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!reset_local) begin
       assert ((sram_read & ($past(sram_read, 1) | $past(sram_read, 2) | $past(sram_read, 3))) == '0);
       assert ((sram_write & ($past(sram_write, 1) | $past(sram_write, 2) | $past(sram_write, 3))) == '0);
       if (valid_b) begin

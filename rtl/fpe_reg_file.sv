@@ -1,8 +1,8 @@
 // Configuration registers, sticky status and the two frame snapshots. A
-// write from the register port takes effect in the live registers, and a
-// TUSER beat copies the live datapath settings with the sampled gaze into
-// the snapshot of its frame tag. The snapshot takes the values from before a
-// write in the same cycle.
+// register-port write is staged for a cycle with its decoded target and its
+// clamp compares, then lands in the live registers. A TUSER beat copies the
+// live datapath settings with the sampled gaze into the snapshot of its frame
+// tag, and a write that lands in the same cycle is not in the snapshot.
 
 module fpe_reg_file
   import fpe_pkg::*;
@@ -52,38 +52,112 @@ module fpe_reg_file
   localparam logic [3:0][11:0] COL_COEF_2_RESET = {12'd256, 12'd512, 12'd256, 12'd0};
   localparam logic [3:0][11:0] COL_COEF_4_RESET = {12'd192, 12'd320, 12'd320, 12'd192};
 
+  // Local reset
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= rst;
+  end
+
+  // Write stage
+  // A write is registered with its decoded target and clamp compares, and
+  // lands a cycle after the access. The stage takes the core reset directly
+  // rather than reset_local, so that a write in the first cycle after a reset
+  // still lands. The status sets are delayed by the same cycle, so a set in
+  // the access cycle of a clear still wins.
   logic write;
 
-  assign write = acc_valid && acc_we;
+  assign write = acc_valid && acc_we && !rst;
+
+  logic        control_write;
+  logic        budget_write;
+  logic        steps_write;
+  logic        density_write;
+  logic        status_write;
+  logic        row_write;
+  logic        col_write;
+  logic [5:0]  row_2_write;
+  logic [5:0]  row_4_write;
+  logic [3:0]  col_2_write;
+  logic [3:0]  col_4_write;
+  logic [19:0] write_data;
+  logic        lines_zero;
+  logic        lines_over;
+  logic        budget_under;
+  logic        budget_over;
+  logic [4:0]  step_zero;
+  logic [4:0]  step_over;
+  logic        overrun_set;
+  logic        guard_set;
+  logic        stage_clk;
+
+  always_ff @(posedge clk) begin
+    control_write <= write && acc_addr == ADDR_CONTROL;
+    budget_write  <= write && acc_addr == ADDR_BUDGET;
+    steps_write   <= write && acc_addr == ADDR_STEPS;
+    density_write <= write && acc_addr == ADDR_DENSITY;
+    status_write  <= write && acc_addr == ADDR_STATUS;
+    row_write     <= write && acc_addr[15:4] == 12'h001 && acc_addr[2:0] < 3'd6;
+    col_write     <= write && acc_addr[15:4] == 12'h002 && acc_addr[2] == 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      row_2_write[i] <= write && acc_addr == ADDR_ROW_COEF_2 + 16'(i);
+      row_4_write[i] <= write && acc_addr == ADDR_ROW_COEF_4 + 16'(i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      col_2_write[i] <= write && acc_addr == ADDR_COL_COEF_2 + 16'(i);
+      col_4_write[i] <= write && acc_addr == ADDR_COL_COEF_4 + 16'(i);
+    end
+    overrun_set <= status_overrun_set;
+    guard_set   <= status_guard_set;
+  end
+
+  fpe_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    write_data   <= acc_wdata[19:0];
+    lines_zero   <= acc_wdata == 32'd0;
+    lines_over   <= acc_wdata > 32'(FRAME_LINES_MAX);
+    budget_under <= acc_wdata < 32'd257;
+    budget_over  <= acc_wdata > 32'd1024;
+    for (int i = 0; i < 5; i++) begin
+      step_zero[i] <= acc_wdata[4*i +: 4] == 4'd0;
+      step_over[i] <= acc_wdata[4*i +: 4] > 4'd9;
+    end
+  end
 
   // Write clamping
   logic [11:0] frame_lines_write;
-  logic [10:0] budget_write;
-  logic [4:0][3:0] steps_write;
+  logic [10:0] budget_value;
+  logic [4:0][3:0] steps_write_value;
 
   always_comb begin
-    if (acc_wdata == 32'd0)
+    if (lines_zero)
       frame_lines_write = 12'd1;
-    else if (acc_wdata > 32'(FRAME_LINES_MAX))
+    else if (lines_over)
       frame_lines_write = 12'(FRAME_LINES_MAX);
     else
-      frame_lines_write = acc_wdata[11:0];
+      frame_lines_write = write_data[11:0];
 
-    if (acc_wdata < 32'd257)
-      budget_write = 11'd257;
-    else if (acc_wdata > 32'd1024)
-      budget_write = 11'd1024;
+    if (budget_under)
+      budget_value = 11'd257;
+    else if (budget_over)
+      budget_value = 11'd1024;
     else
-      budget_write = acc_wdata[10:0];
+      budget_value = write_data[10:0];
 
-    steps_write = '0;
+    steps_write_value = '0;
     for (int i = 0; i < STEP_FIELDS; i++) begin
-      if (acc_wdata[4*i +: 4] == 4'd0)
-        steps_write[i] = 4'd1;
-      else if (acc_wdata[4*i +: 4] > 4'd9)
-        steps_write[i] = 4'd9;
+      if (step_zero[i])
+        steps_write_value[i] = 4'd1;
+      else if (step_over[i])
+        steps_write_value[i] = 4'd9;
       else
-        steps_write[i] = acc_wdata[4*i +: 4];
+        steps_write_value[i] = write_data[4*i +: 4];
     end
   end
 
@@ -92,37 +166,27 @@ module fpe_reg_file
   logic [10:0] budget;
   logic [4:0][3:0] steps;
   logic [15:1] density;
-
-  logic control_write;
-  logic budget_write_en;
-  logic steps_write_en;
-  logic density_write;
   logic control_clk;
-
-  assign control_write = write && acc_addr == ADDR_CONTROL;
-  assign budget_write_en = write && acc_addr == ADDR_BUDGET;
-  assign steps_write_en = write && acc_addr == ADDR_STEPS;
-  assign density_write = write && acc_addr == ADDR_DENSITY;
 
   fpe_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (control_write || budget_write_en || steps_write_en || density_write || rst),
+    .enable      (control_write || budget_write || steps_write || density_write || reset_local),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
   always_ff @(posedge control_clk) begin
-    if (rst) begin
+    if (reset_local) begin
       frame_lines <= 12'(FRAME_LINES_MAX);
       budget <= 11'd1024;
       density <= 15'd0;
     end else begin
       if (control_write)
         frame_lines <= frame_lines_write;
-      if (budget_write_en)
-        budget <= budget_write;
+      if (budget_write)
+        budget <= budget_value;
       if (density_write)
-        density <= acc_wdata[15:1];
+        density <= write_data[15:1];
     end
   end
 
@@ -131,10 +195,10 @@ module fpe_reg_file
       logic [3:0] step;
 
       always_ff @(posedge control_clk) begin
-        if (rst)
+        if (reset_local)
           step <= 4'(2 * i + 1);
-        else if (steps_write_en)
-          step <= steps_write[i];
+        else if (steps_write)
+          step <= steps_write_value[i];
       end
 
       assign steps[i] = step;
@@ -149,52 +213,47 @@ module fpe_reg_file
   logic [3:0][11:0] col_coef_2;
   logic [3:0][11:0] col_coef_4;
 
-  logic row_write;
-  logic col_write;
   logic row_clk;
   logic col_clk;
 
-  assign row_write = write && acc_addr[15:4] == 12'h001;
-  assign col_write = write && acc_addr[15:4] == 12'h002;
-
   fpe_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (row_write || rst),
+    .enable      (row_write || reset_local),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
 
   fpe_clock_gate u_col_gate (
     .clk         (clk),
-    .enable      (col_write || rst),
+    .enable      (col_write || reset_local),
     .test_enable (scan_en),
     .gated_clk   (col_clk)
   );
 
   always_ff @(posedge row_clk) begin
-    if (rst) begin
+    if (reset_local) begin
       row_coef_2 <= ROW_COEF_2_RESET;
       row_coef_4 <= ROW_COEF_4_RESET;
     end else begin
       for (int i = 0; i < 6; i++) begin
-        if (acc_addr[3:0] == 4'(i))
-          row_coef_2[i] <= acc_wdata[11:0];
-        if (acc_addr[3:0] == 4'(8 + i))
-          row_coef_4[i] <= acc_wdata[11:0];
+        if (row_2_write[i])
+          row_coef_2[i] <= write_data[11:0];
+        if (row_4_write[i])
+          row_coef_4[i] <= write_data[11:0];
       end
     end
   end
 
   always_ff @(posedge col_clk) begin
-    if (rst) begin
+    if (reset_local) begin
       col_coef_2 <= COL_COEF_2_RESET;
       col_coef_4 <= COL_COEF_4_RESET;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (acc_addr[3:0] == 4'(i))
-          col_coef_2[i] <= acc_wdata[11:0];
-        if (acc_addr[3:0] == 4'(8 + i))
-          col_coef_4[i] <= acc_wdata[11:0];
+        if (col_2_write[i])
+          col_coef_2[i] <= write_data[11:0];
+        if (col_4_write[i])
+          col_coef_4[i] <= write_data[11:0];
       end
     end
   end
@@ -202,17 +261,14 @@ module fpe_reg_file
   // Sticky status, a set in the cycle of a clear wins
   logic overrun;
   logic guard;
-  logic status_clear;
-
-  assign status_clear = write && acc_addr == ADDR_STATUS;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       overrun <= 1'b0;
       guard <= 1'b0;
     end else begin
-      overrun <= status_overrun_set || (overrun && !(status_clear && acc_wdata[0]));
-      guard <= status_guard_set || (guard && !(status_clear && acc_wdata[1]));
+      overrun <= overrun_set || (overrun && !(status_write && write_data[0]));
+      guard <= guard_set || (guard && !(status_write && write_data[1]));
     end
   end
 

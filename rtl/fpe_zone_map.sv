@@ -37,6 +37,13 @@ module fpe_zone_map
   output logic [1:0]          zone_keep
 );
 
+  // Local reset
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= rst;
+  end
+
   // Beat pipeline
   typedef struct packed {
     logic [59:0] data;
@@ -64,13 +71,13 @@ module fpe_zone_map
   logic beat_3_clk;
   logic beat_4_clk;
 
-  fpe_clock_gate u_beat_1_gate (.clk(clk), .enable(beat_valid | rst), .test_enable(scan_en), .gated_clk(beat_1_clk));
-  fpe_clock_gate u_beat_2_gate (.clk(clk), .enable(valid_1 | rst),    .test_enable(scan_en), .gated_clk(beat_2_clk));
-  fpe_clock_gate u_beat_3_gate (.clk(clk), .enable(valid_2 | rst),    .test_enable(scan_en), .gated_clk(beat_3_clk));
-  fpe_clock_gate u_beat_4_gate (.clk(clk), .enable(valid_3 | rst),    .test_enable(scan_en), .gated_clk(beat_4_clk));
+  fpe_clock_gate u_beat_1_gate (.clk(clk), .enable(beat_valid | reset_local), .test_enable(scan_en), .gated_clk(beat_1_clk));
+  fpe_clock_gate u_beat_2_gate (.clk(clk), .enable(valid_1 | reset_local),    .test_enable(scan_en), .gated_clk(beat_2_clk));
+  fpe_clock_gate u_beat_3_gate (.clk(clk), .enable(valid_2 | reset_local),    .test_enable(scan_en), .gated_clk(beat_3_clk));
+  fpe_clock_gate u_beat_4_gate (.clk(clk), .enable(valid_3 | reset_local),    .test_enable(scan_en), .gated_clk(beat_4_clk));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
@@ -100,10 +107,10 @@ module fpe_zone_map
 
   assign gaze_load = beat_valid & beat_first;
 
-  fpe_clock_gate u_gaze_gate (.clk(clk), .enable(gaze_load | rst), .test_enable(scan_en), .gated_clk(gaze_clk));
+  fpe_clock_gate u_gaze_gate (.clk(clk), .enable(gaze_load | reset_local), .test_enable(scan_en), .gated_clk(gaze_clk));
 
   always_ff @(posedge gaze_clk) begin
-    if (rst) begin
+    if (reset_local) begin
       gaze_x_1  <= '0;
       gaze_y_1  <= '0;
       divisor_1 <= 5'd1;
@@ -172,7 +179,7 @@ module fpe_zone_map
 
   assign frame_load_2 = valid_1 & beat_1.first;
 
-  fpe_clock_gate u_frame_2_gate (.clk(clk), .enable(frame_load_2 | rst), .test_enable(scan_en), .gated_clk(frame_2_clk));
+  fpe_clock_gate u_frame_2_gate (.clk(clk), .enable(frame_load_2 | reset_local), .test_enable(scan_en), .gated_clk(frame_2_clk));
 
   always_ff @(posedge frame_2_clk) begin
     x_remainder_2 <= x_remainder_a;
@@ -226,7 +233,7 @@ module fpe_zone_map
 
   assign frame_load_3 = valid_2 & beat_2.first;
 
-  fpe_clock_gate u_frame_3_gate (.clk(clk), .enable(frame_load_3 | rst), .test_enable(scan_en), .gated_clk(frame_3_clk));
+  fpe_clock_gate u_frame_3_gate (.clk(clk), .enable(frame_load_3 | reset_local), .test_enable(scan_en), .gated_clk(frame_3_clk));
 
   always_ff @(posedge frame_3_clk) begin
     x_ring_start <= x_ring_b;
@@ -319,10 +326,10 @@ module fpe_zone_map
 
   assign frame_load_4 = valid_3 & beat_3.first;
 
-  fpe_clock_gate u_frame_4_gate (.clk(clk), .enable(frame_load_4 | rst), .test_enable(scan_en), .gated_clk(frame_4_clk));
+  fpe_clock_gate u_frame_4_gate (.clk(clk), .enable(frame_load_4 | reset_local), .test_enable(scan_en), .gated_clk(frame_4_clk));
 
   always_ff @(posedge frame_4_clk) begin
-    if (rst) begin
+    if (reset_local) begin
       width_4   <= '0;
       density_4 <= '0;
     end else begin
@@ -369,10 +376,10 @@ module fpe_zone_map
 
   logic out_clk;
 
-  fpe_clock_gate u_out_gate (.clk(clk), .enable(valid_4 | rst), .test_enable(scan_en), .gated_clk(out_clk));
+  fpe_clock_gate u_out_gate (.clk(clk), .enable(valid_4 | reset_local), .test_enable(scan_en), .gated_clk(out_clk));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       zone_valid <= 1'b0;
     end else begin
       zone_valid <= valid_4;

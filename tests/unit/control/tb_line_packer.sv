@@ -322,8 +322,8 @@ module tb_line_packer;
   int space_low_cycles = 0;
 
   always @(negedge clk) begin
-    if (u_dut.queue_count > queue_peak)
-      queue_peak = u_dut.queue_count;
+    if (!rst && u_dut.queue_level > queue_peak)
+      queue_peak = u_dut.queue_level;
     if (!rst && !pack_space_ok)
       space_low_cycles++;
   end
