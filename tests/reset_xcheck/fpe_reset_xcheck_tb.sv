@@ -72,7 +72,7 @@ module fpe_reset_xcheck_tb;
   always @(posedge clk_core) begin
     if (checking) begin
       checked_cycles = checked_cycles + 1;
-      if ($isunknown({s_axis_tready, enc_valid, enc_last, reg_ack})) begin
+      if ((^{s_axis_tready, enc_valid, enc_last, reg_ack}) === 1'bx) begin
         unknown_cycles = unknown_cycles + 1;
         if (unknown_cycles <= 5)
           $display("unknown control output at %0t: tready=%b valid=%b last=%b ack=%b",
