@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/fpe_encoder.toml
-NUM_QUANTIZERS := 4
+NUM_QUANTIZERS := 2
 
 .PHONY: all test model-check cases cases-check bench unit unit-front unit-back unit-control \
         signoff-function signoff-early ci help

@@ -267,7 +267,8 @@ frame in flight.
 
 Coefficients are 12-bit two's complement with 10 fractional bits and read
 back as written, zero-extended. The reset value of candidate i's step is
-2i + 1 (1, 3, 5, 7, 9), and the fields of candidates at or above
+2i + 1, which is 1 for the single programmable candidate of the shipped
+``NUM_QUANTIZERS`` = 2 (``ID`` reads 0x4650_0102), and the fields of candidates at or above
 ``NUM_QUANTIZERS`` - 1 read zero and ignore writes. The last candidate's step
 is fixed at 9 and has no field.
 

@@ -109,7 +109,11 @@ Data flow
      - wrappers of ``fakeram_256x128``, ``ICGx1_ASAP7_75t_R`` and the synchronizer flops
      -
 
-``NUM_QUANTIZERS`` (2 to 6) is the sizing parameter of the design.
+``NUM_QUANTIZERS`` (2 to 6) is the sizing parameter of the design. It is 2:
+the first full synthesis gave 78,877 cells with four quantizers, against the
+planned 48,000, and two come nearest that figure (see the run records). With
+two, candidate 0 has a programmable step (1 after reset) and candidate 1 the
+fixed step 9.
 
 Pixels and frames
 =================

@@ -8,7 +8,7 @@
 module fpe_block_compressor
   import fpe_pkg::*;
 #(
-  parameter int NUM_QUANTIZERS = 4
+  parameter int NUM_QUANTIZERS = 2
 ) (
   input  logic                                  clk,
   input  logic                                  rst,

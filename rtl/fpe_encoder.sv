@@ -2,7 +2,7 @@
 module fpe_encoder
   import fpe_pkg::*;
 #(
-  parameter int NUM_QUANTIZERS = 4
+  parameter int NUM_QUANTIZERS = 2
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

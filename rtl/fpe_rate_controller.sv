@@ -9,7 +9,7 @@
 module fpe_rate_controller
   import fpe_pkg::*;
 #(
-  parameter int NUM_QUANTIZERS = 4
+  parameter int NUM_QUANTIZERS = 2
 ) (
   input  logic                                  clk,
   input  logic                                  rst,

@@ -7,7 +7,7 @@
 module fpe_reg_file
   import fpe_pkg::*;
 #(
-  parameter int NUM_QUANTIZERS = 4
+  parameter int NUM_QUANTIZERS = 2
 ) (
   input  logic                 clk,
   input  logic                 rst,

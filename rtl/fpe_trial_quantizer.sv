@@ -7,7 +7,7 @@
 // combinationally in the rate controller's cycle.
 
 module fpe_trial_quantizer #(
-  parameter int NUM_QUANTIZERS = 4
+  parameter int NUM_QUANTIZERS = 2
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
