@@ -513,7 +513,8 @@ module tb_reg_port;
         reg_req = 1'b0;
         if (break_name == "port_reset")
           force u_port.reg_ack = 1'b1;
-        #(2 * reg_period);
+        // Shortest reset the interface allows: two own-clock and four clk_core cycles
+        #((2 * reg_period > 4 * core_period) ? 2 * reg_period : 4 * core_period);
         check(!reg_ack, "reg_ack high during port reset");
         if (break_name == "port_reset")
           release u_port.reg_ack;

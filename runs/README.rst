@@ -1,0 +1,76 @@
+====
+Runs
+====
+
+Every run of the flow that decided something, with the commit whose RTL and
+scripts it ran. Slack is at SS (setup) and FF (hold) in func mode, with 30 ps
+setup and 10 ps hold uncertainty, 5% derates on cells and nets and 10% on the
+SRAMs. Before the clock tree, clocks are ideal and parasitics are placement
+estimates. Figures that rest on the SRAMs' typical-only view are estimates.
+Area is standard-cell area after the stage, taps included, SRAMs excluded
+(14,044.8 um2). Overflow is the global router's, counted where the stage ran
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - base-1
+     - b7964cf (see record)
+     - placement
+     - 78,877
+     - -132.7
+     - -265,029
+     - +8.8
+     - not run
+     - not run
+     - 13,455
+     - r01_first_synthesis.rst
+   * - r2 to r6
+     - not committed
+     - placement
+     - 68,961 to 65,840
+     - -12.1 to +1.8
+     - -191 to 0
+     - +8.1 to +14.5
+     - 0
+     - not run
+     - 11,938 to 12,337
+     - r01_first_synthesis.rst
+   * - cts-1
+     - not committed
+     - global route
+     - 78,877
+     - -329.3
+     - -650,722
+     - -126.6
+     - 0
+     - not run
+     - not measured
+     - r02_first_clock_tree.rst
+   * - base-2
+     - 1771487
+     - placement
+     - 55,675
+     - +17.7
+     - 0
+     - +13.6
+     - 0
+     - not run
+     - 10,200
+     - r03_placement.rst
+
+No run has reached detailed routing, so DRC, extraction and sign-off timing
+are still open. ``base_place.png`` is the placed layout of base-2, drawn by
+``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
+blockages over the channels in yellow, standard cells in blue and green.

@@ -1,0 +1,88 @@
+# fpe_encoder
+
+`fpe_encoder` is one eye's foveated downsample-and-pack link encoder of a
+headset display bridge. It takes 3840 x 3840 frames at two 30-bit RGB pixels a
+cycle, keeps full resolution inside the fovea around the gaze point, filters
+and decimates the periphery 2:1 or 4:1 in both directions, packs the kept
+pixels into 2,048-pixel packed lines and compresses each packed line into a
+bit budget for the link layer. It is built in ASAP7 at 1.06 GHz as one flat
+hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
+
+![Placed layout, run base-2](runs/base_place.png)
+
+The design is **not signed off**. It is at the trial-netlist stage: the RTL,
+testbench and model are complete, and the flow has placed the design at its
+targets with ideal clocks. The clock tree, routing and sign-off are open (see
+`signoff/pending`).
+
+## Targets
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | +17.7 ps after placement, ideal clocks (sign-off timing not run) | 1771487, base-2 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +13.6 ps after placement, ideal clocks | 1771487, base-2 |
+| `clk_reg`, scan shift | 8 ns, 5 ns | constrained in the SDC (early sign-off passes); slack not measured | 1771487, base-2 |
+| Port budgets (380, 425, 470 ps, 3.2 ns) | as the specification | in the SDC from the mean clock arrival; early sign-off `sdc` passes | 1771487, base-2 |
+| Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 1771487, bench `workload` |
+| Input stalls, `input_stall_cycles` | 0 | 0 | 1771487, bench `workload` |
+| Latency from a block's last read address to its last word | at most 11 cycles | held by an RTL assertion in every bench run | 1771487, bench |
+| Rate-control loop | at most 4 cycles | 1 cycle, held by an RTL assertion | 1771487, bench |
+| Cells | about 48,000 | 55,675 at synthesis with `NUM_QUANTIZERS` = 2 (78,877 with 4) | 1771487, base-2 and base-1 |
+| Utilization at the first floorplan | 46% | 46.52% | 1771487, base-2 |
+| Outline | 2:1, long side east-west | core 317.952 x 159.030 um, die 321.408 x 162.270 um | 1771487, base-2 |
+| SLVT share | at most 28% of cells | 2.2% after placement | 1771487, base-2 |
+| Pins | pixel west, output east, register and gaze south, none north | floorplan check passes | 1771487, base-2 |
+| Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | floorplan check passes (1,728 reserved tracks blocked) | 1771487, base-2 |
+| Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates | 1771487, base-2 |
+| Static IR drop | 1.5% per rail (the block's half of 3%) | not measured | |
+| Clock skew, port registers | 30 ps | not met on the first tree: 112 ps (old placement) | cts-1 |
+| DRC, LVS, antennas | clean | not run | |
+| Line and branch coverage | 90% | 99.8% lines, 98.9% branches | b440e9a and later |
+| Mutants | 26 of 30, 14 of 20 | pass (signoff `mutants`) | 1771487 |
+
+Figures that rest on the SRAMs' typical-only timing view are estimates.
+`runs/README.rst` has every run and its record.
+
+## Using it
+
+The project needs these tools on the machine: `signoff` (the sign-off
+command, which judges everything the project builds), Verilator 5, Yosys with
+`read_slang`, OpenROAD, Icarus Verilog, KLayout, Python 3 with NumPy, and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI test: model self-checks, committed cases against the generator, sign-off of lock, design, bench and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
+| `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
+| `make unit` | unit testbenches of the front end, back end and control units |
+| `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
+| `make cts route finish views` | clock tree, routing, GDS and hand-off views (not yet closed) |
+| `make cases` | regenerates `tests/cases` from the reference model |
+
+`.ci/run` installs what is missing and calls `make test`. `build/` holds every
+generated file.
+
+## Where things are
+
+| Path | Contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `rtl/` | the RTL, one module per file |
+| `model/` | bit-exact reference model, decoder, case generator |
+| `tb/` | top-level testbench and simulation models of the kit cells |
+| `tests/` | model self-checks, generated cases, unit testbenches, own checks' bad cases |
+| `constraints/` | SDC for func and shift mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | own checks: floorplan, clock tree, SLVT share, scan shift, reset X check |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `runs/` | run table, run records, layout picture |
+
+## Open items
+
+- Clock tree: the first tree (on the first placement) had 112 ps of skew,
+  caused by large clock-gate subtrees; it is being rebuilt with cloned gates.
+- Routing, GDS, hand-off views, power, IR drop, DRC and LVS: not run on the
+  current placement.
+- The block has one level, so flat timing across a hierarchy has nothing to
+  judge.
+- Mutant survivors are listed by the sign-off run and need better tests.
