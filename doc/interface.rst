@@ -190,7 +190,8 @@ Registers
 =========
 
 Registers are 32 bits at word addresses. Unused addresses read zero and
-ignore writes, and unused bits read zero. Datapath settings take effect
+ignore writes, and unused bits read zero. Datapath settings, which are every
+register but ``ID`` and ``STATUS``, ``FRAME_LINES`` included, take effect
 through the frame snapshot at the next TUSER beat, so a write never changes a
 frame in flight.
 
@@ -316,7 +317,9 @@ core reset, so an acknowledge in flight completes once and a pending request is
 performed once, after the reset.
 
 Each reset pin must be held low for at least two cycles of its own clock and
-at least four cycles of ``clk_core``.
+at least four cycles of ``clk_core``. Each is released through a two-flop
+synchronizer, so after ``rst_core_n`` rises ``s_axis_tready`` and ``enc_valid``
+stay low for at least the next two ``clk_core`` edges.
 
 A register-port reset (``rst_reg_n`` low) withdraws the request and drops
 ``reg_ack``, and leaves the datapath running with its current settings. An

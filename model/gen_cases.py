@@ -70,7 +70,8 @@ class Scenario:
         self.name = name
         self.words = []
         self.model = fm.Encoder(num_quantizers)
-        self.before_reset = None
+        self.sections = []
+        self.section_start = 0
         self.cycles = 0
         self.output_rate = 1.0
         self.input_gap = 0
@@ -92,7 +93,8 @@ class Scenario:
         self.model.send_frame(content_frame(content, seed, width, lines), gaze)
 
         if self.pending_reset:
-            self.before_reset = list(self.model.lines)
+            self.sections.append(self.model.lines[self.section_start:])
+            self.section_start = len(self.model.lines)
             self.model.core_reset()
             self.pending_reset = False
 
@@ -131,10 +133,10 @@ class Scenario:
         self.cycles += FRAME_LATENCY_CYCLES
 
     def expectation(self):
-        if self.before_reset is None:
-            return fm.expectation_words(self.model.lines) + [END_OF_LINES]
-        after = self.model.lines[len(self.before_reset):]
-        return fm.expectation_words(self.before_reset) + [SEPARATOR] + fm.expectation_words(after) + [END_OF_LINES]
+        words = []
+        for lines in self.sections:
+            words += fm.expectation_words(lines) + [SEPARATOR]
+        return words + fm.expectation_words(self.model.lines[self.section_start:]) + [END_OF_LINES]
 
     def save(self, directory):
         if self.model.frame_open:
@@ -202,8 +204,16 @@ GAZE_RING_FRAMES = (
 )
 
 
+# Narrow frames tall enough for the line distance to cross a ring edge toward
+# the gaze and then reach the next edge, with W - 1 below and above 1024
+TALL_FRAMES = (
+    (16, 184, 4, 300, 0, 0x0002, TEXTURED),
+    (16, 136, 8, 1152, 8, 0x8000, SMOOTH),
+)
+
+
 def gaze_rings(s):
-    for n, (width, lines, gaze_x, gaze_y, ring, density, content) in enumerate(GAZE_RING_FRAMES):
+    for n, (width, lines, gaze_x, gaze_y, ring, density, content) in enumerate(GAZE_RING_FRAMES + TALL_FRAMES):
         s.write(fm.ADDR_CONTROL, lines)
         s.write(fm.ADDR_DENSITY, density)
         s.frame(width, lines, (gaze_x, gaze_y, ring), content, 0x1000 + 77 * n)
@@ -268,6 +278,28 @@ def backpressure(s):
     s.frame(1024, 4, CENTRE_ALL_FOVEA, TEXTURED, 0x77)
 
 
+# FRAME_LINES, BUDGET, STEPS, DENSITY and one tap of each coefficient set:
+# ROW_COEF_2[1], ROW_COEF_4[2], COL_COEF_2[2] and COL_COEF_4[0]
+PAIR_SETTINGS = (
+    (2, 1024, 1, 0x0000, 48, 288, 512, 192),
+    (3, 300, 6, 0x5554, 100, 400, 600, 0xF80),
+    (2, 900, 7, 0xAAAA, 0xFF0, 64, 256, 320),
+    (4, 500, 2, 0x0F0E, 200, 160, 700, 100),
+)
+
+
+def write_settings(s, settings):
+    lines, budget, steps, density, row_2, row_4, col_2, col_4 = settings
+    s.write(fm.ADDR_CONTROL, lines)
+    s.write(fm.ADDR_BUDGET, budget)
+    s.write(fm.ADDR_STEPS, steps)
+    s.write(fm.ADDR_DENSITY, density)
+    s.write(fm.ADDR_ROW_COEF_2 + 1, row_2)
+    s.write(fm.ADDR_ROW_COEF_4 + 2, row_4)
+    s.write(fm.ADDR_COL_COEF_2 + 2, col_2)
+    s.write(fm.ADDR_COL_COEF_4 + 0, col_4)
+
+
 def reg_snapshot(s):
     s.write(fm.ADDR_CONTROL, 12)
     s.frame(1024, 12, (500, 6, 0), TEXTURED, 0x81)
@@ -297,6 +329,17 @@ def reg_snapshot(s):
     s.write(fm.ADDR_ROW_COEF_2 + 0, 0xFF0)
     s.frame(1024, 12, (500, 6, 0), TEXTURED, 0x86)
 
+    # Frame pairs that differ in every setting. The second frame is short, so
+    # its packed line waits in the pack buffer and is taken right after the
+    # last block of the first frame, whose code must keep its own step.
+    for n, (first, second) in enumerate(zip(PAIR_SETTINGS[0::2], PAIR_SETTINGS[1::2])):
+        write_settings(s, first)
+        s.frame(1800, first[0], (900, 1, 15), (SMOOTH, TEXTURED)[n], 0x87 + 2 * n)
+        if s.model.lines[-1].choices[-1] != 0 or first[2] == second[2]:
+            raise ValueError("reg_snapshot: a pair needs two steps, and candidate 0 on the first frame's last block")
+        write_settings(s, second)
+        s.frame(64, second[0], (40 + 500 * n, 1, n), (TEXTURED, NOISY)[n], 0x88 + 2 * n)
+
 
 def reset_core(s):
     s.write(fm.ADDR_CONTROL, 8)
@@ -311,6 +354,22 @@ def reset_core(s):
     s.write(fm.ADDR_DENSITY, 0x5554)
     s.frame(1024, 8, (700, 3, 0), TEXTURED, 0x93)
     s.frame(1024, 8, (512, 4, 15), NOISY, 0x94)
+
+    # Resets on the TUSER beat, with beats in the front end, in mid-line, at
+    # the frame's end and with the output held. After each one a frame must
+    # come out whole before the next reset.
+    s.wait()
+    for n, (at, hold) in enumerate(((0, 0), (3, 0), (700, 0), (2048, 0), (1400, 1600))):
+        s.write(fm.ADDR_CONTROL, 4)
+        s.write(fm.ADDR_BUDGET, 400 + 100 * n)
+        if hold:
+            s.mode(3, hold)
+        s.reset_core(at)
+        s.frame(1024, 4, (512, 2, 15), TEXTURED, 0x95 + n)
+        s.write(fm.ADDR_CONTROL, 4)
+        s.write(fm.ADDR_DENSITY, 0x5554 >> n)
+        s.frame(512, 4, (100 + 40 * n, 2, 1), NOISY, 0x9A + n)
+        s.wait()
 
 
 def reset_reg(s):
@@ -403,6 +462,16 @@ def short_frames(s):
     s.write(fm.ADDR_CONTROL, 3)
     s.frame(130, 2, (64, 1, 0), NOISY, 0xEA)
     s.frame(130, 3, (64, 1, 0), NOISY, 0xEB)
+
+    # Pairs of one-beat frames on consecutive cycles, each pair sent to an
+    # empty block. The right pixel is kept only with the near gaze, and red
+    # is 511 on the left and 512 on the right, so the two codes differ.
+    s.write(fm.ADDR_CONTROL, 1)
+    for gazes in (((0, 0, 0), (4000, 0, 0)), ((4000, 0, 0), (0, 0, 0))):
+        s.wait()
+        s.idle(100)
+        for gaze in gazes:
+            s.frame(2, 1, gaze, SMOOTH, 511)
 
 
 RUNS = (workload, flat_top_budget, gaze_rings, budget_min, budget_mid, backpressure,

@@ -474,6 +474,8 @@ module fpe_encoder_tb;
   int input_gap_period = 0;
   logic reset_fired = 1'b0;
   int frames_started = 0;
+  int frames_pushed = 0;
+  int frames_dropped = 0;
   int frames_in_section = 0;
   int pattern_low = 0;
   int hold_left = 0;
@@ -506,6 +508,7 @@ module fpe_encoder_tb;
   logic [63:0] line_signature = '0;
   logic output_quiet = 1'b0;
   logic core_reset_previous = 1'b0;
+  int release_edges = 0;
   logic input_hold_previous = 1'b0;
   logic [65:0] input_beat_previous = '0;
   logic output_hold_previous = 1'b0;
@@ -701,6 +704,7 @@ module fpe_encoder_tb;
       if (item_active && !item.idle && beats_done == 0) begin
         s_axis_tvalid <= 1'b0;
         input_hold_previous = 1'b0;
+        frames_dropped++;
         finish_item();
         return;
       end
@@ -726,6 +730,7 @@ module fpe_encoder_tb;
       end
       if (item_active && !item.idle && (item.width < 2 || item.lines == 0)) begin
         report_error($sformatf("frame of %0d x %0d pixels cannot be sent", item.width, item.lines));
+        frames_dropped++;
         finish_item();
       end
     end
@@ -819,6 +824,18 @@ module fpe_encoder_tb;
       output_word_previous = output_word;
 
       output_edge(core_reset_seen);
+    end
+
+    // The release passes a synchronizer of at least two flops before it reaches the ready and valid gating, so
+    // both stay low through the second edge after rst_core_n rises.
+    if (!core_reset_seen && core_reset_previous)
+      release_edges = 2;
+    if (release_edges > 0) begin
+      if (s_axis_tready)
+        report_error($sformatf("s_axis_tready is high at clk_core edge %0d after rst_core_n rose", 3 - release_edges));
+      if (enc_valid)
+        report_error($sformatf("enc_valid is high at clk_core edge %0d after rst_core_n rose", 3 - release_edges));
+      release_edges--;
     end
     core_reset_previous = core_reset_seen;
 
@@ -1030,14 +1047,17 @@ module fpe_encoder_tb;
           next_item.reset_kind = armed_kind;
           next_item.reset_at = armed_at;
           armed_kind = 2'd0;
-          target = frames_started + 1;
           stream_queue.push_back(next_item);
           items_pushed++;
+          frames_pushed++;
+
+          // A frame followed by another frame is queued without waiting, so that one-beat frames can follow
+          // each other on consecutive cycles.
           if (next_item.reset_kind != 2'd0) begin
             target = resets_done + 1;
             wait (resets_done >= target);
-          end else begin
-            wait (frames_started >= target);
+          end else if (scenario[position] != 32'd3) begin
+            wait (frames_started + frames_dropped >= frames_pushed);
           end
         end
 

@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-build=build/bench/rtl
+build=${BENCH_BUILD:-build/bench/rtl}
 mkdir -p "$build"
 sources=(rtl/fpe_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/fpe_pkg.sv$') tb/models/*.sv tb/fpe_encoder_tb.sv)
 verilator --binary --timing -Wno-fatal -j 4 --top-module fpe_encoder_tb -Mdir "$build/obj" "${sources[@]}" \
