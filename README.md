@@ -38,7 +38,7 @@ targets with ideal clocks. The clock tree, routing and sign-off are open (see
 | Clock skew, port registers | 30 ps | not met on the first tree: 112 ps (old placement) | cts-1 |
 | DRC, LVS, antennas | clean | not run | |
 | Line and branch coverage | 90% | 99.8% lines, 98.9% branches | b440e9a and later |
-| Mutants | 26 of 30, 14 of 20 | pass (signoff `mutants`) | 1771487 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 `runs/README.rst` has every run and its record.
@@ -52,7 +52,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model self-checks, committed cases against the generator, sign-off of lock, design, bench and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
+| `make test` | the CI test (about 12 minutes): model self-checks, committed cases against the generator, sign-off of lock, design, bench and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
@@ -85,4 +85,8 @@ generated file.
   current placement.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
-- Mutant survivors are listed by the sign-off run and need better tests.
+- Four mutants survive the bench, and none changes what the ports show: the
+  compressor's frame-tag flop toggling between line takes (every reader samples
+  it an even number of cycles later), the row filter's valid left unreset for
+  the one cycle that the line store's own reset masks, and two clock-gate
+  enables that only open a bank more often. They stay listed here.
