@@ -69,8 +69,19 @@ it.
      - not run
      - 10,200
      - r03_placement.rst
+   * - base-2 tree
+     - 1771487, tree and route scripts not committed
+     - global route, detailed route started
+     - 55,675
+     - -0.6
+     - -0.6
+     - -34.4
+     - 0
+     - not finished
+     - not measured
+     - r04_clock_tree.rst
 
-No run has reached detailed routing, so DRC, extraction and sign-off timing
+No run has finished detailed routing, so DRC, extraction and sign-off timing
 are still open. ``base_place.png`` is the placed layout of base-2, drawn by
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
