@@ -35,10 +35,12 @@ proc pin_location {iterm} {
 # A gate with hundreds of registers spread over 100 to 200 um got a subtree
 # three or four buffers deep, so its clock pin led its registers by 130 to
 # 200 ps and subtree latencies differed by 60 ps. Each gate is cloned so that
-# every copy drives one compact cluster of its registers through one leaf;
-# the copies share the enable, test enable and clock nets of the original.
-set clone_sinks 24
-set clone_span 30.0
+# every copy drives one compact cluster of its registers (at most 32 within
+# 60 um, split at the median along the longer side), and every subtree has
+# the same two levels. The copies share the enable, test enable and clock
+# nets of the original.
+set clone_sinks 32
+set clone_span 60.0
 
 proc sink_clusters {sinks max_sinks max_span} {
   set xs {}
@@ -148,9 +150,8 @@ foreach inst [sram_instances] {
 }
 
 # Clock trees
-# Leaf clusters match the gate clones, so each clone drives one leaf. The
-# builder finds no layout for its LVT dummy loads (CTS-0118), so it balances
-# without them.
+# The builder finds no layout for its LVT dummy loads (CTS-0118), so it
+# balances without them.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size $clone_sinks -sink_clustering_max_diameter $clone_span \
@@ -227,10 +228,11 @@ proc buffer_pin {iterm master_name name x y} {
 }
 
 # SRAMs onto the register tree, about 60 ps ahead of their registers at SS.
-# Each SRAM gets a buffer of its own, fed from the tree net whose sink
-# nearest the SRAM arrives one buffer delay ahead of the target; the buffer
-# keeps the SRAM's pin load off the tree. Buffers at the pin make up any lead
-# beyond the target.
+# Each SRAM gets a buffer of its own, fed from the tree net nearby whose
+# arrival comes closest to the target; up to five nets are tried and the best
+# lead is kept. The buffer sits at the net's sink nearest the SRAM and drives
+# the wire to the SRAM pin itself: placed at the pin, it hung up to 60 um of
+# wire on upper tree nets, and the subtrees below them came 20 ps late.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_lead_ps 60.0
@@ -256,10 +258,9 @@ dict for {name old_net} $sram_clock_nets {
     error "cts: no clocked register reaches $name"
   }
   set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$register_mean - $sram_lead_ps - $buffer_delay_ps}]
 
-  set best ""
-  set best_distance 1e30
+  # The 30 tree nets nearest the SRAM and the arrival at their sink nearest it
+  set nearby {}
   foreach net [lrange [tree_nets $old_net] 1 end] {
     set nearest ""
     set distance 1e30
@@ -271,41 +272,171 @@ dict for {name old_net} $sram_clock_nets {
         set nearest $sink
       }
     }
-    if {$nearest eq "" || $distance >= $best_distance} continue
+    if {$nearest ne ""} {
+      lappend nearby [list $distance $net $nearest]
+    }
+  }
+  set candidates {}
+  set sink_locations {}
+  foreach entry [lrange [lsort -real -index 0 $nearby] 0 29] {
+    lassign $entry distance net nearest
     set arrival [rise_arrival [sta::find_pin [$nearest getName]] $clock]
-    if {![dict exists $arrival ss]} continue
-    set early [expr {$target - [dict get $arrival ss]}]
-    if {$early < -8.0 || $early > 30.0} continue
-    set best $net
-    set best_distance $distance
+    if {[dict exists $arrival ss]} {
+      dict set candidates $net [dict get $arrival ss]
+      dict set sink_locations $net [pin_location $nearest]
+    }
   }
-  if {$best eq ""} {
-    error "cts: no net of the $clock tree arrives near [format %.0f $target] ps for $name"
+  if {![dict size $candidates]} {
+    error "cts: no net of the $clock tree reaches $name"
   }
-  $iterm connect $best
+
+  # Each trial corrects the estimate of the buffer and its wire
+  $iterm connect $old_net
   set buffer_name [string map {. _ \\ {} \[ _ \] _} $name]_clock
   set buffer [buffer_pin $iterm BUFx8_ASAP7_75t_L $buffer_name $sram_x $sram_y]
+  set buffer_input [$buffer findITerm A]
+  set target [expr {$register_mean - $sram_lead_ps}]
+  set best ""
+  set best_lead 0.0
+  for {set trial 0} {$trial < 5 && [dict size $candidates]} {incr trial} {
+    set net ""
+    dict for {candidate arrival} $candidates {
+      if {$net eq "" || abs($arrival + $buffer_delay_ps - $target) < abs($net_arrival + $buffer_delay_ps - $target)} {
+        set net $candidate
+        set net_arrival $arrival
+      }
+    }
+    set candidates [dict remove $candidates $net]
+    $buffer_input disconnect
+    $buffer_input connect $net
+    lassign [dict get $sink_locations $net] x y
+    $buffer setLocation [dbu $x] [dbu $y]
+    estimate_parasitics -placement
+    set sram_arrival [dict get [rise_arrival [sta::find_pin [$iterm getName]] $clock] ss]
+    set lead [expr {$register_mean - $sram_arrival}]
+    set buffer_delay_ps [expr {$sram_arrival - $net_arrival}]
+    if {$best eq "" || abs($lead - $sram_lead_ps) < abs($best_lead - $sram_lead_ps)} {
+      set best $net
+      set best_lead $lead
+    }
+    if {abs($lead - $sram_lead_ps) <= 8.0} break
+  }
+  $buffer_input disconnect
+  $buffer_input connect $best
+  lassign [dict get $sink_locations $best] x y
+  $buffer setLocation [dbu $x] [dbu $y]
   estimate_parasitics -placement
-  set sram_pin [sta::find_pin [$iterm getName]]
-  set sram_arrival [dict get [rise_arrival $sram_pin $clock] ss]
-  set lead [expr {$register_mean - $sram_arrival}]
-
-  # The next SRAM's buffer is assumed as slow as this one
-  set buffer_input [sta::find_pin [[$buffer findITerm A] getName]]
-  set buffer_delay_ps [expr {$sram_arrival - [dict get [rise_arrival $buffer_input $clock] ss]}]
+  set lead $best_lead
 
   set added 0
   while {$lead > $sram_lead_ps + 12.0 && $added < 3} {
     incr added
     buffer_pin $iterm BUFx4_ASAP7_75t_L ${buffer_name}_skew$added $sram_x $sram_y
     estimate_parasitics -placement
-    set sram_pin [sta::find_pin [$iterm getName]]
-    set lead [expr {$register_mean - [dict get [rise_arrival $sram_pin $clock] ss]}]
+    set lead [expr {$register_mean - [dict get [rise_arrival [sta::find_pin [$iterm getName]] $clock] ss]}]
   }
   lappend sram_report [format "%-44s %-9s lead %5.1f ps over %4d registers (mean %.1f ps), from %s, %d skew buffers" \
     $name $clock $lead [llength $arrivals] $register_mean [$best getName] $added]
   puts "cts: [lindex $sram_report end]"
 }
+
+# Leaf balancing
+# The builder leaves the top tree six to eight buffers deep over the clone
+# gates, about 20 ps a level, and their arrivals spread over 70 ps around a
+# tight middle. Each group of registers below one clock gate, or below one
+# leaf buffer of the free registers, that is early against the 90th
+# percentile gets delay buffers at its input, one for each 22 ps, rounded.
+# Groups are only ever delayed, so the rounds cannot swing back and forth.
+# BUFx3 in LVT is the finest step in the kit at SS; RVT BUFx4 took 40 ps
+# and overshot. The tree is legalized first, since moved buffers and SRAM
+# feeds shift the arrivals.
+detailed_placement
+set delay_buffer BUFx3_ASAP7_75t_L
+set delay_step_ps 22.0
+
+proc net_driver {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
+# The input pin of the clock gate above a register, else of its leaf buffer
+proc group_input {iterm} {
+  set leaf [net_driver [$iterm getNet]]
+  set driver $leaf
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    return [$driver findITerm CLK]
+  }
+  if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+    return [$leaf findITerm A]
+  }
+  return ""
+}
+
+set delay_buffers 0
+set balance_target ""
+for {set round 1} {$round <= 5} {incr round} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set groups {}
+  set all_arrivals {}
+  dict for {pin corners} $pins {
+    set arrival [expr {[dict get $corners ss] * 1e12}]
+    lappend all_arrivals $arrival
+    set input [group_input [sta::sta_to_db_pin $pin]]
+    if {$input ne ""} {
+      dict lappend groups $input $arrival
+    }
+  }
+  set sorted [lsort -real $all_arrivals]
+  if {$balance_target eq ""} {
+    set balance_target [lindex $sorted [expr {[llength $sorted] * 9 / 10}]]
+  }
+  puts [format "cts: balancing round %d, clk_core at ss from %.1f to %.1f ps, target %.1f ps" \
+    $round [lindex $sorted 0] [lindex $sorted end] $balance_target]
+  if {$round == 5} break
+
+  set added 0
+  dict for {input arrivals} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set steps [expr {round(($balance_target - $mean) / $delay_step_ps)}]
+    lassign [pin_location $input] x y
+    set name [string map {. _ \\ {} \[ _ \] _ / _} [[$input getInst] getName]]_delay$round
+    for {set step 1} {$step <= $steps} {incr step} {
+      buffer_pin $input $delay_buffer ${name}_$step $x $y
+      incr added
+    }
+  }
+  incr delay_buffers $added
+  puts "cts: balancing round $round added $added delay buffers"
+  if {!$added} break
+}
+
+# Legal tree, held in place
+# The clock gates and clock buffers stay FIRM through timing repair, so that
+# legalizing the repair buffers cannot move them and undo the balance.
+detailed_placement
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend clock_cells $inst
+  }
+}
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk_core] name pins means
+set arrivals {}
+dict for {pin corners} $pins {
+  lappend arrivals [expr {[dict get $corners ss] * 1e12}]
+}
+puts [format "cts: legal tree, clk_core at ss from %.1f to %.1f ps; %d clock cells held" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $clock_cells]]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
@@ -319,11 +450,26 @@ set_dont_use $slvt_cells
 repair_timing -setup -skip_last_gasp
 unset_dont_use $slvt_cells
 repair_timing -setup
+
+# Hold is repaired with scan_en free, so that the shift paths from each QN
+# to the next SI are held too; with the case analysis the clock gates pass
+# no edge in shift and those paths go untimed. The platform bars every xp67
+# cell, which takes the HB delay cells out as well: they are freed here, in
+# RVT, since one of them replaces several buffers.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+puts "cts: hold endpoints failing before repair: [sta::endpoint_violation_count min]"
 repair_timing -hold -hold_margin $hold_margin_ps
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
 
 # Legal placement
 detailed_placement
 check_placement -verbose
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 timing_line $timing "repaired"
 close $timing

@@ -24,13 +24,16 @@ estimate_parasitics -placement
 timing_line $timing "after the tree"
 
 # Global route
-# The placement estimate at the platform's 0.25 on every layer ran without
-# overflow, and the tree adds little. M2 takes the pin escapes under the
-# followpin rails and M7 loses every third track to the bridge, so those two
-# keep more in reserve.
+# With 0.25 on most layers the router kept signals low: M2 38%, M3 25%,
+# M4 27%, M5 4.5%, M6 12% and M7 0.2% used, and setup lost 150 ps from the
+# placement estimate, since M2 and M3 have two to four times the resistance
+# of M5 to M7. M2 to M4 are derated harder to push signals up, M5 and M6
+# are opened. M7 keeps its reserve for the bridge tracks.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3-M6 0.25
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4 0.40
+set_global_routing_layer_adjustment M5-M6 0.10
 set_global_routing_layer_adjustment M7 0.30
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
@@ -41,10 +44,16 @@ set overflow 0
 estimate_parasitics -global_routing
 timing_line $timing "global route"
 
-# One repair on global-route parasitics
+# One repair on global-route parasitics. Hold as after the tree: scan_en
+# free for the shift paths, and the HB delay cells allowed.
 repair_design
 repair_timing -setup
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
@@ -52,6 +61,7 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 timing_line $timing "global route, repaired"
 write_guides $run_dir/7_route.guide
+write_db $run_dir/7_global_route.odb
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1

@@ -80,6 +80,17 @@ it.
      - not finished
      - not measured
      - r04_clock_tree.rst
+   * - cts2
+     - not committed RTL (as r5); tree script of the record's commit
+     - global route
+     - 66,909
+     - -7.4
+     - -55.4
+     - +14.2
+     - 0
+     - not run
+     - not measured
+     - r05_clock_tree_balance.rst
 
 No run has finished detailed routing, so DRC, extraction and sign-off timing
 are still open. ``base_place.png`` is the placed layout of base-2, drawn by

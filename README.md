@@ -35,7 +35,7 @@ targets with ideal clocks. The clock tree, routing and sign-off are open (see
 | Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | floorplan check passes (1,728 reserved tracks blocked) | 1771487, base-2 |
 | Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates | 1771487, base-2 |
 | Static IR drop | 1.5% per rail (the block's half of 3%) | not measured | |
-| Clock skew, port registers | 30 ps | not met on the first tree: 112 ps (old placement) | cts-1 |
+| Clock skew, port registers | 30 ps | skew 31.8 ps SS, 31.2 ps FF; port registers within 20.8 ps (older placement); 69.0 ps on base-2's tree, built with an earlier script | cts2, base-2 tree |
 | DRC, LVS, antennas | clean | not run | |
 | Line and branch coverage | 90% | 99.8% lines, 98.9% branches | b440e9a and later |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
@@ -79,10 +79,14 @@ generated file.
 
 ## Open items
 
-- Clock tree: the first tree (on the first placement) had 112 ps of skew,
-  caused by large clock-gate subtrees; it is being rebuilt with cloned gates.
-- Routing, GDS, hand-off views, power, IR drop, DRC and LVS: not run on the
-  current placement.
+- Clock tree: cloned clock gates and leaf balancing brought clk_core skew to
+  31.8 ps on an older placement (1.8 ps over the limit); base-2's tree, from
+  an earlier script, has 69 ps and must be rebuilt. Four SRAM clock pins lead
+  their registers by less than the planned 60 ps, and most hold buffers sit on
+  scan paths that cross clone groups.
+- Detailed routing of base-2 was started; no run has finished it, so GDS,
+  hand-off views, extraction, power, IR drop, DRC and LVS are not run. A
+  detailed route takes about 35 GB, so only one can run at a time here.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
 - Four mutants survive the bench, and none changes what the ports show: the
