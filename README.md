@@ -23,8 +23,8 @@ targets with ideal clocks. The clock tree, routing and sign-off are open (see
 | Hold at FF, 10 ps uncertainty | slack >= 0 | +13.6 ps after placement, ideal clocks | 1771487, base-2 |
 | `clk_reg`, scan shift | 8 ns, 5 ns | constrained in the SDC (early sign-off passes); slack not measured | 1771487, base-2 |
 | Port budgets (380, 425, 470 ps, 3.2 ns) | as the specification | in the SDC from the mean clock arrival; early sign-off `sdc` passes | 1771487, base-2 |
-| Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 1771487, bench `workload` |
-| Input stalls, `input_stall_cycles` | 0 | 0 | 1771487, bench `workload` |
+| Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 08d486a, bench `workload` |
+| Input stalls, `input_stall_cycles` | 0 | 0 | 08d486a, bench `workload` |
 | Latency from a block's last read address to its last word | at most 11 cycles | held by an RTL assertion in every bench run | 1771487, bench |
 | Rate-control loop | at most 4 cycles | 1 cycle, held by an RTL assertion | 1771487, bench |
 | Cells | about 48,000 | 55,675 at synthesis with `NUM_QUANTIZERS` = 2 (78,877 with 4) | 1771487, base-2 and base-1 |
@@ -37,7 +37,7 @@ targets with ideal clocks. The clock tree, routing and sign-off are open (see
 | Static IR drop | 1.5% per rail (the block's half of 3%) | not measured | |
 | Clock skew, port registers | 30 ps | skew 31.8 ps SS, 31.2 ps FF; port registers within 20.8 ps (older placement); 69.0 ps on base-2's tree, built with an earlier script | cts2, base-2 tree |
 | DRC, LVS, antennas | clean | not run | |
-| Line and branch coverage | 90% | 99.8% lines, 98.9% branches | b440e9a and later |
+| Line and branch coverage | 90% | 99.8% lines, 98.9% branches | 08d486a, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
