@@ -71,7 +71,7 @@ it.
      - r03_placement.rst
    * - base-2 tree
      - 1771487, tree and route scripts not committed
-     - global route, detailed route started
+     - detailed route, second pass (ended unfinished)
      - 55,675
      - -0.6
      - -0.6

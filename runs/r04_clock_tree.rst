@@ -61,9 +61,15 @@ parasitics:
     global route           setup ss: wns    -59.8 ps, tns    -8993.8 ps   hold ff: wns    -5.4 ps, tns    -57.3 ps
     global route, repaired setup ss: wns     -0.6 ps, tns       -0.6 ps   hold ff: wns   -34.4 ps, tns    -34.4 ps
 
-Detailed routing then started. Its first pass used about 28 GB and took over
-half an hour at 8 threads, with 10,099 markers at 80% of the pass, which the
-later passes clear. A second routing run beside it would not have fitted in
+Detailed routing then started. Its first pass used about 28 GB and took about
+45 minutes at 8 threads, and ended with 18,683 markers::
+
+    [INFO DRT-0199]   Number of violations = 18683.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 40% with 13560 violations.
+
+The second pass was at 40% (13,560 markers, about 35 GB) when the run was
+ended unfinished, so this run gives no DRC count, extraction or GDS. A second routing run beside it would not have fitted in
 memory, so detailed routes must run one at a time on this machine.
 
 Next
