@@ -47,7 +47,7 @@ unit-control:
 
 # Sign-off
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/$(FLOW_RUN)/5_place.odb --out build/signoff/early

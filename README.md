@@ -37,7 +37,7 @@ targets with ideal clocks. The clock tree, routing and sign-off are open (see
 | Static IR drop | 1.5% per rail (the block's half of 3%) | not measured | |
 | Clock skew, port registers | 30 ps | skew 31.8 ps SS, 31.2 ps FF; port registers within 20.8 ps (older placement); 69.0 ps on base-2's tree, built with an earlier script | cts2, base-2 tree |
 | DRC, LVS, antennas | clean | not run | |
-| Line and branch coverage | 90% | 99.8% lines, 98.9% branches | 08d486a, signoff `coverage` |
+| Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
@@ -52,7 +52,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test (about 12 minutes): model self-checks, committed cases against the generator, sign-off of lock, design, bench and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
+| `make test` | the CI test (about 12 minutes): model self-checks, committed cases against the generator, sign-off of lock, design, bench, coverage and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
