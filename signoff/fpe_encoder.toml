@@ -41,6 +41,18 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "the reset synchronizers are bypassed by scan_mode in shift mode"
 
+# Ports that the register map and the pixel format leave unused
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[21]", "reg_rdata[23]",
+         "reg_rdata[24]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "unused register bits read zero; with NUM_QUANTIZERS = 2 no register reaches bit 16, and ID (0x4650_0102) sets only bits 20, 22, 25, 26 and 30 above it"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "bits 63:60 of a pixel beat are ignored by the pixel format"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
