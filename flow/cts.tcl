@@ -359,7 +359,21 @@ proc net_driver {net} {
   return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
 }
 
-# The input pin of the clock gate above a register, else of its leaf buffer
+# True where a net feeds registers only, no further buffer or gate
+proc drives_registers_only {net} {
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set master [[$sink getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|ICG|INV)} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The input pin of the clock gate above a register, else of its leaf buffer.
+# A buffer that also feeds other buffers is no leaf: delaying its input would
+# delay every subtree below it, so such a register is delayed at its own pin.
 proc group_input {iterm} {
   set leaf [net_driver [$iterm getNet]]
   set driver $leaf
@@ -370,7 +384,10 @@ proc group_input {iterm} {
     return [$driver findITerm CLK]
   }
   if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
-    return [$leaf findITerm A]
+    if {[drives_registers_only [$iterm getNet]]} {
+      return [$leaf findITerm A]
+    }
+    return $iterm
   }
   return ""
 }
