@@ -92,6 +92,28 @@ it.
      - not measured
      - r05_clock_tree_balance.rst
 
+   * - base-3 tree
+     - 9ab12ce (RTL and placement of base-2)
+     - clock tree
+     - 55,675
+     - +0.5
+     - 0
+     - +14.8
+     - not run
+     - not run
+     - not measured
+     - r06_base3_tree.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1771487, whose RTL every run from base-2 on uses.
+After the tree of run base-3, its netlist passes the sign-off command's
+``size``, ``structure``, ``equiv``, ``rtl``, ``crossings`` and ``gatesim``,
+and CI runs the bench, coverage (99.8% of lines, 98.9% of branches) and
+mutants (30 of 30, 16 of 20). At 46% utilization the outline is a core of
+317.952 x 159.030 um in a die of 321.408 x 162.270 um (52,155 um2).
+
 No run has finished detailed routing, so DRC, extraction and sign-off timing
 are still open. ``base_place.png`` is the placed layout of base-2, drawn by
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft

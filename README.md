@@ -35,7 +35,7 @@ targets with ideal clocks. The clock tree, routing and sign-off are open (see
 | Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | floorplan check passes (1,728 reserved tracks blocked) | 1771487, base-2 |
 | Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates | 1771487, base-2 |
 | Static IR drop | 1.5% per rail (the block's half of 3%) | not measured | |
-| Clock skew, port registers | 30 ps | skew 31.8 ps SS, 31.2 ps FF; port registers within 20.8 ps (older placement); 69.0 ps on base-2's tree, built with an earlier script | cts2, base-2 tree |
+| Clock skew, port registers | 30 ps | clk_core skew 27.1 ps SS, 26.2 ps FF; port registers within 8.4 ps SS, 14.6 ps FF of the mean; clk_reg 11.0 ps (placement estimates of the wires) | 9ab12ce, base-3 tree |
 | DRC, LVS, antennas | clean | not run | |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
@@ -52,7 +52,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test (about 12 minutes): model self-checks, committed cases against the generator, sign-off of lock, design, bench, coverage and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
+| `make test` | the CI test (about 16 minutes): model self-checks, committed cases against the generator, sign-off of lock, design, bench, coverage and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
@@ -61,6 +61,18 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 `.ci/run` installs what is missing and calls `make test`. `build/` holds every
 generated file.
+
+## RTL freeze
+
+The RTL is frozen at commit 1771487: `rtl/` has not changed since, and every
+later run uses it. Its netlist (55,675 cells at synthesis, 55,665 as the
+sign-off command counts them) passes the sign-off checks `size`, `structure`,
+`equiv`, `rtl`, `crossings` and `gatesim` after the clock tree (commit
+94983b6, run base-3 tree), and the bench, coverage (99.8% of lines, 98.9% of
+branches) and mutants in CI. At 46% utilization it makes a core of 317.952 x
+159.030 um and a die of 321.408 x 162.270 um, 52,155 um2. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, given
+in its commit message.
 
 ## Where things are
 
@@ -79,11 +91,11 @@ generated file.
 
 ## Open items
 
-- Clock tree: cloned clock gates and leaf balancing brought clk_core skew to
-  31.8 ps on an older placement (1.8 ps over the limit); base-2's tree, from
-  an earlier script, has 69 ps and must be rebuilt. Four SRAM clock pins lead
-  their registers by less than the planned 60 ps, and most hold buffers sit on
-  scan paths that cross clone groups.
+- Clock tree: the tree meets the 30 ps skew and port-register limits with
+  placement estimates of its wires (run base-3 tree). SRAM clock pins lead
+  their registers by 14.9 to 68.9 ps against the planned 60 ps, and 6,535 hold
+  buffers sit mostly on scan paths that cross clone groups; stitching the
+  chains in clock-arrival order would remove most of them.
 - Detailed routing of base-2 was started; no run has finished it, so GDS,
   hand-off views, extraction, power, IR drop, DRC and LVS are not run. A
   detailed route takes about 35 GB, so only one can run at a time here.
