@@ -108,7 +108,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 1771487, whose RTL every run from base-2 on uses.
-After the tree of run base-3, its netlist passes the sign-off command's
+With the tree of commit 81f5660's script on the base-2 placement, its
+netlist passes the sign-off command's
 ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings`` and ``gatesim``,
 and CI runs the bench, coverage (99.8% of lines, 98.9% of branches) and
 mutants (30 of 30, 16 of 20). At 46% utilization the outline is a core of
