@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/fpe_encoder.toml
 NUM_QUANTIZERS := 2
 
 .PHONY: all test model-check cases cases-check bench unit unit-front unit-back unit-control \
-        signoff-function signoff-early ci help
+        signoff-function signoff-early assertion-bad ci help
 
 all: place
 
@@ -28,7 +28,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check
 	python3 model/gen_cases.py $(NUM_QUANTIZERS) build/cases-check > /dev/null
-	diff -r -x floorplan_bad -x backflow_bad tests/cases build/cases-check
+	diff -r -x floorplan_bad -x backflow_bad -x assertion_bad tests/cases build/cases-check
 
 # Simulation
 bench:
@@ -52,8 +52,12 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/$(FLOW_RUN)/5_place.odb --out build/signoff/early
 
+# The RTL assertions must trip on broken copies of the design
+assertion-bad:
+	scripts/assertion_bad.sh
+
 # The command that .ci/run calls
-test: model-check cases-check signoff-function place check-floorplan check-floorplan-bad signoff-early
+test: model-check cases-check assertion-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
 
 include flow/flow.mk
 include flow/backend.mk

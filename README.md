@@ -52,7 +52,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test (about 16 minutes): model self-checks, committed cases against the generator, sign-off of lock, design, bench, coverage and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
+| `make test` | the CI test (about 16 minutes): model self-checks, committed cases against the generator, the latency and rate-loop assertions tripped by broken RTL copies (`make assertion-bad`), sign-off of lock, design, bench, coverage and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
@@ -101,6 +101,10 @@ in its commit message.
   detailed route takes about 35 GB, so only one can run at a time here.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
+- The latency assertion takes a block's last read address to be five cycles
+  before the bit packer's merge, so a stage added ahead of the merge would not
+  trip it. The bad cases cover a stage after the merge and a lag in the
+  rate-control loop.
 - Four mutants survive the bench, and none changes what the ports show: the
   compressor's frame-tag flop toggling between line takes (every reader samples
   it an even number of cycles later), the row filter's valid left unreset for
