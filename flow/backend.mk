@@ -7,11 +7,12 @@ CHECK_STAGE ?= 6_cts
 BACKFLOW_DIR := build/backflow/$(FLOW_RUN)
 bad_cases = $(or $(sort $(wildcard tests/cases/backflow_bad/$(1)_*)),$(error no bad case for $(1) in tests/cases/backflow_bad))
 
-.PHONY: cts route finish gds views clock-report vt-share scan-shift reset-xcheck \
+.PHONY: cts route eco finish gds views clock-report vt-share scan-shift reset-xcheck \
         clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad backflow-bad
 
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/7_eco.odb
 finish gds: $(FLOW_DIR)/8_final.gds
 views: $(FLOW_DIR)/views/fpe_encoder.lef
 
@@ -32,8 +33,14 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 	  $< flow/route.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
 	  sh -c '$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/7_route.log 2>&1 || { tail -20 $(FLOW_DIR)/7_route.log; exit 1; }'
 
+# Timing repair on the routed database, when extraction shows a violation
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
+	@$(STAGE) $(FLOW_DIR)/7_eco.hash $@ \
+	  $< $(FLOW_DIR)/7_route.spef flow/eco.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  sh -c '$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/7_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/7_eco.log; exit 1; }'
+
 # Fill, final database, DEF, netlist and GDS
-$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_route.odb FORCE
+$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco.odb FORCE
 	@$(STAGE) $(FLOW_DIR)/8_final.hash $@ \
 	  $< flow/finish.tcl $(FLOW_OPENROAD) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -- \
 	  sh -c '$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/8_final.log 2>&1 || { tail -20 $(FLOW_DIR)/8_final.log; exit 1; }'
@@ -126,3 +133,42 @@ reset-xcheck-bad:
 	done
 
 backflow-bad: clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad
+
+# Final layout checks
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-final-floorplan m7-tracks m7-tracks-bad signoff signoff-checks
+
+check-final-floorplan:
+	$(call require,$(FLOW_DIR)/8_final.odb,finish)
+	CHECK_DB=$(FLOW_DIR)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+m7-tracks:
+	$(call require,$(FLOW_DIR)/8_final.gds,finish)
+	$(PYTHON) scripts/check_m7_tracks.py $(FLOW_DIR)/8_final.gds $(FLOW_TOP)
+
+m7-tracks-bad:
+	$(call require,$(FLOW_DIR)/8_final.gds,finish)
+	@for case in $(call bad_cases,m7_tracks); do \
+	  bad=$(BACKFLOW_DIR)/bad/$$(basename $$case .py); mkdir -p $$bad; \
+	  $(PYTHON) $$case $(FLOW_DIR)/8_final.gds $$bad/8_final.gds $(FLOW_TOP) > $$bad/break.log 2>&1 || { echo "$$case: could not build the bad GDS"; exit 1; }; \
+	  $(PYTHON) scripts/check_m7_tracks.py $$bad/8_final.gds $(FLOW_TOP) > $$bad/check.log 2>&1 && { echo "$$case: the check passed a bad GDS"; exit 1; }; \
+	  $(call expect_failure,$$case,$$bad/check.log); \
+	done
+
+# Whole sign-off from a clean checkout: every stage to the views, the
+# sign-off command, then the project's own checks on the final layout and
+# their bad cases. Every part runs, and the target fails if any part failed.
+SIGNOFF_OUT ?= build/signoff/full
+FINAL_CHECKS = check-final-floorplan m7-tracks clock-report vt-share scan-shift reset-xcheck \
+               m7-tracks-bad clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad
+
+signoff: views
+	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: CHECK_STAGE = 8_final
+signoff-checks: $(FINAL_CHECKS)

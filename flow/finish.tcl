@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $run_dir/7_route.odb
+read_db $run_dir/7_eco.odb
 set block [ord::get_db_block]
 set reports $run_dir/reports
 
@@ -67,6 +67,7 @@ if {$gaps} {
 
 write_db $run_dir/8_final.odb
 write_def $run_dir/8_final.def
+file copy -force $run_dir/7_eco.spef $run_dir/8_final.spef
 write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $run_dir/8_final.v
 
 # GDS

@@ -1,4 +1,4 @@
-# Floorplan, pin, track and scan checks on the placed database; exits 1 on any FAIL
+# Floorplan, pin, track and scan checks on the placed or a later database; exits 1 on any FAIL
 source flow/settings.tcl
 
 set run_dir $::env(RUN_DIR)
@@ -22,10 +22,11 @@ proc must_exist {path} {
   }
 }
 
-foreach path [list $run_dir/2_floorplan.odb $run_dir/5_place.odb $run_dir/scan_chains.txt] {
+set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$run_dir/5_place.odb"}]
+foreach path [list $run_dir/2_floorplan.odb $check_db $run_dir/scan_chains.txt] {
   must_exist $path
 }
-read_db $run_dir/5_place.odb
+read_db $check_db
 set block [ord::get_db_block]
 set dbu_per_micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -334,7 +335,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Follows QN to the next SI or scan output, through the buffer trees that repair adds
+# Follows QN to the next SI or scan output, through the buffers and hold delay cells that repair adds
 proc next_in_chain {net} {
   set queue [list $net]
   set flops {}
@@ -347,7 +348,7 @@ proc next_in_chain {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend flops $inst
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
