@@ -81,3 +81,40 @@ Timing budgets at the pins
 
 The gaze port comes from the eye-tracker logic across the die, so its 470 ps
 outside the block leaves 443 ps inside, the least of any port.
+
+Hand-off views
+==============
+
+``make views`` writes the views below into ``build/flow/base/views`` from the
+final database. They are build products and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``8_final.gds`` (one level up)
+     - kit cells as instances, the SRAMs as empty cells
+   * - Abstract
+     - ``fpe_encoder.lef``
+     - pins, obstructions per layer, reserved M7 tracks free
+   * - Timing models
+     - ``fpe_encoder_ss.lib``, ``fpe_encoder_ff.lib``
+     - func mode, from routed parasitics
+   * - Netlist
+     - ``fpe_encoder.v``
+     - without fill and tap cells
+   * - Parasitics
+     - ``fpe_encoder.spef``
+     - the route stage's extraction
+   * - Constraints
+     - ``fpe_encoder_func.sdc``, ``fpe_encoder_shift.sdc``
+     - as the block was built and signed off
+
+Each timing model is written in a session of its own, with only its corner
+loaded, because with both loaded the fast model takes the slow clock-to-output
+delays and hides hold at the top. The clock ports have no driving cell in the
+models, since one would be counted into every arc. The SRAMs have only a
+typical view, so the models' arcs through them are estimates.

@@ -34,8 +34,12 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 	  sh -c '$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/7_route.log 2>&1 || { tail -20 $(FLOW_DIR)/7_route.log; exit 1; }'
 
 # Timing repair on the routed database, when extraction shows a violation
+# FLOW_ECO=0 keeps the routed database as it is, for a first sign-off run
+FLOW_ECO ?= 1
+export FLOW_ECO
+
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
-	@$(STAGE) $(FLOW_DIR)/7_eco.hash $@ \
+	@STAGE_KEY="$(FLOW_ECO)" $(STAGE) $(FLOW_DIR)/7_eco.hash $@ \
 	  $< $(FLOW_DIR)/7_route.spef flow/eco.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
 	  sh -c '$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/7_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/7_eco.log; exit 1; }'
 
@@ -47,7 +51,7 @@ $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco.odb FORCE
 
 $(FLOW_DIR)/views/fpe_encoder.lef: $(FLOW_DIR)/8_final.gds FORCE
 	@$(STAGE) $(FLOW_DIR)/views.hash $@ \
-	  $(FLOW_DIR)/8_final.odb flow/views.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef flow/views.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
 	  sh -c 'for corner in ff ss; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/views_$$corner.log 2>&1 || \
 	         { tail -20 $(FLOW_DIR)/views_$$corner.log; exit 1; }; done'
 

@@ -31,8 +31,9 @@ set setup_wns [sta::worst_slack -scene ss -max]
 set hold_wns [sta::worst_slack -scene ff -min]
 set_case_analysis 0 [get_ports scan_en]
 
-if {$setup_wns >= 0 && $hold_wns >= 0} {
-  puts $timing "no violation: the routed database is kept as it is"
+set eco_on [expr {$::env(FLOW_ECO) ne "0"}]
+if {!$eco_on || ($setup_wns >= 0 && $hold_wns >= 0)} {
+  puts $timing [expr {$eco_on ? "no violation: the routed database is kept as it is" : "FLOW_ECO=0: the routed database is kept as it is"}]
   close $timing
   write_db $run_dir/7_eco.odb
   file copy -force $run_dir/7_route.spef $run_dir/7_eco.spef

@@ -6,7 +6,10 @@ set reports $run_dir/reports
 
 # Fill. Plain fillers only: decap cells placed after routing can break
 # spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# A gap takes the filler of its neighbours' threshold flavour
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
 check_placement -verbose
 
 # Every row full from end to end. Rows beside the SRAMs are split, so each
@@ -68,7 +71,7 @@ if {$gaps} {
 write_db $run_dir/8_final.odb
 write_def $run_dir/8_final.def
 file copy -force $run_dir/7_eco.spef $run_dir/8_final.spef
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $run_dir/8_final.v
+write_verilog -remove_cells {FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_R} $run_dir/8_final.v
 
 # GDS
 # The platform's .lyt finds its LEF files relative to the DEF's folder, and a

@@ -1,4 +1,4 @@
-"""Draws the routed layout from the final GDS: SRAMs, cells and wires on M2 to M7."""
+"""Draws the routed layout from the final GDS: cell outlines and wires on M3 to M7."""
 
 import sys
 
@@ -11,7 +11,6 @@ WIDTH = 800
 # GDS layer, colour; lower metals first, so the upper ones are drawn over them
 LAYERS = [
     ((100, 0), 0xC8C8C8),  # cell boundaries
-    ((20, 0), 0x3C78D8),   # M2
     ((30, 0), 0x6AA84F),   # M3
     ((40, 0), 0xE69138),   # M4
     ((50, 0), 0x9900FF),   # M5
@@ -33,6 +32,7 @@ for (layer, datatype), colour in LAYERS:
     view.insert_layer(view.end_layers(), properties)
 view.select_cell(layout.cell(top).cell_index(), index)
 view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
 view.zoom_fit()
 box = layout.cell(top).dbbox()
 height = int(WIDTH * box.height() / box.width())

@@ -18,11 +18,10 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $sram_lib
 
-# Parasitics of the final layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/${top}_$corner.spef
-read_spef $views/${top}_$corner.spef
+# Parasitics of the final layout, extracted after routing. The kit has one
+# extraction model, so both corners read the same file.
+read_spef $run_dir/8_final.spef
+file copy -force $run_dir/8_final.spef $views/$top.spef
 
 # The model counts the driving cell of the clock ports into every arc, so
 # the clocks are read without one.
@@ -54,7 +53,7 @@ foreach obstruction [$block getObstructions] {
 write_abstract_lef -bloat_factor 0 $views/$top.lef
 
 # Netlist and constraints by mode
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $views/$top.v
+write_verilog -remove_cells {FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_R} $views/$top.v
 foreach sdc [list $::env(SDC_FUNC) $::env(SDC_SHIFT)] {
   file copy -force $sdc $views/[file tail $sdc]
 }
