@@ -104,6 +104,18 @@ it.
      - not measured
      - r06_base3_tree.rst
 
+   * - base-3 route
+     - cdd520d (RTL of 1771487, base-3 tree)
+     - final GDS, no ECO (FLOW_ECO=0)
+     - 55,675
+     - -36.8
+     - -126.0
+     - +0.2
+     - 0
+     - 0 router markers
+     - not measured
+     - r07_base3_route.rst
+
 RTL freeze
 ----------
 
@@ -115,7 +127,10 @@ and CI runs the bench, coverage (99.8% of lines, 98.9% of branches) and
 mutants (30 of 30, 16 of 20). At 46% utilization the outline is a core of
 317.952 x 159.030 um in a die of 321.408 x 162.270 um (52,155 um2).
 
-No run has finished detailed routing, so DRC, extraction and sign-off timing
-are still open. ``base_place.png`` is the placed layout of base-2, drawn by
+Run base-3 route is the first to finish detailed routing (0 router markers)
+and reach a GDS; sign-off on it is open. ``base_place.png`` is the placed layout of base-2, drawn by
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
+
+``base_route.png`` is the routed layout of base-3 route, drawn by
+``flow/route_image.py`` (M3 to M7).

@@ -8,19 +8,20 @@ pixels into 2,048-pixel packed lines and compresses each packed line into a
 bit budget for the link layer. It is built in ASAP7 at 1.06 GHz as one flat
 hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 
-![Placed layout, run base-2](runs/base_place.png)
+![Routed layout, run base-3 route](runs/base_route.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: the RTL,
-testbench and model are complete, and the flow has placed the design at its
-targets with ideal clocks. The clock tree, routing and sign-off are open (see
-`signoff/pending`).
+The design is **not signed off**. The RTL is frozen, and the flow has taken it
+through the clock tree and detailed routing to a GDS (run base-3 route, 0
+router markers), with setup 36.8 ps short at SS after extraction. The ECO
+stage that is to repair it has not run, and the whole sign-off run is open
+(see `signoff/pending`).
 
 ## Targets
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | +17.7 ps after placement, ideal clocks (sign-off timing not run) | 1771487, base-2 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +13.6 ps after placement, ideal clocks | 1771487, base-2 |
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | -36.8 ps (TNS -126.0 ps) after routing, flow extraction; sign-off timing not run | cdd520d, base-3 route |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +0.2 ps after routing, flow extraction | cdd520d, base-3 route |
 | `clk_reg`, scan shift | 8 ns, 5 ns | constrained in the SDC (early sign-off passes); slack not measured | 1771487, base-2 |
 | Port budgets (380, 425, 470 ps, 3.2 ns) | as the specification | in the SDC from the mean clock arrival; early sign-off `sdc` passes | 1771487, base-2 |
 | Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 08d486a, bench `workload` |
@@ -30,13 +31,13 @@ targets with ideal clocks. The clock tree, routing and sign-off are open (see
 | Cells | about 48,000 | 55,675 at synthesis with `NUM_QUANTIZERS` = 2 (78,877 with 4) | 1771487, base-2 and base-1 |
 | Utilization at the first floorplan | 46% | 46.52% | 1771487, base-2 |
 | Outline | 2:1, long side east-west | core 317.952 x 159.030 um, die 321.408 x 162.270 um | 1771487, base-2 |
-| SLVT share | at most 28% of cells | 2.2% after placement | 1771487, base-2 |
+| SLVT share | at most 28% of cells | 3.4% of 73,903 cells in the final database | cdd520d, base-3 route |
 | Pins | pixel west, output east, register and gaze south, none north | floorplan check passes | 1771487, base-2 |
-| Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | floorplan check passes (1,728 reserved tracks blocked) | 1771487, base-2 |
+| Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | in the GDS no M7 shape lies within spacing of the 1,674 reserved tracks (`make m7-tracks`) | cdd520d, base-3 route |
 | Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates | 1771487, base-2 |
 | Static IR drop | 1.5% per rail (the block's half of 3%) | not measured | |
 | Clock skew, port registers | 30 ps | clk_core skew 27.1 ps SS, 26.2 ps FF; port registers within 8.4 ps SS, 14.6 ps FF of the mean; clk_reg 11.0 ps (placement estimates of the wires) | 9ab12ce, base-3 tree |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | 0 detailed-router markers, 0 antenna findings (the kit has no antenna rules); sign-off DRC and LVS not run | cdd520d, base-3 route |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
 
