@@ -31,9 +31,11 @@ set setup_wns [sta::worst_slack -scene ss -max]
 set hold_wns [sta::worst_slack -scene ff -min]
 set_case_analysis 0 [get_ports scan_en]
 
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 5
 set eco_on [expr {$::env(FLOW_ECO) ne "0"}]
-if {!$eco_on || ($setup_wns >= 0 && $hold_wns >= 0)} {
-  puts $timing [expr {$eco_on ? "no violation: the routed database is kept as it is" : "FLOW_ECO=0: the routed database is kept as it is"}]
+if {!$eco_on || ($setup_wns >= $eco_setup_margin_ps && $hold_wns >= $eco_hold_margin_ps)} {
+  puts $timing [expr {$eco_on ? "no slack under the margins: the routed database is kept as it is" : "FLOW_ECO=0: the routed database is kept as it is"}]
   close $timing
   write_db $run_dir/7_eco.odb
   file copy -force $run_dir/7_route.spef $run_dir/7_eco.spef
@@ -55,13 +57,15 @@ set_global_routing_layer_adjustment M5-M6 0.10
 set_global_routing_layer_adjustment M7 0.30
 global_route -start_incremental
 
-if {$setup_wns < 0} {
-  repair_timing -setup -skip_last_gasp
+# The flow's extraction is not sign-off's, so setup is repaired to a small
+# margin, as hold is.
+if {$setup_wns < $eco_setup_margin_ps} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps
 }
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $eco_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 

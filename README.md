@@ -57,7 +57,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
-| `make cts route finish views` | clock tree, routing, GDS and hand-off views (not yet closed) |
+| `make cts route eco finish views` | clock tree, routing, timing ECO on the routed database, fill and GDS, and hand-off views, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
+| `make signoff` | every stage from a clean checkout to the views, then the sign-off command on the final database and the own final-layout checks with their bad cases |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 `.ci/run` installs what is missing and calls `make test`. `build/` holds every
@@ -97,9 +98,9 @@ in its commit message.
   their registers by 14.9 to 68.9 ps against the planned 60 ps, and 6,535 hold
   buffers sit mostly on scan paths that cross clone groups; stitching the
   chains in clock-arrival order would remove most of them.
-- Detailed routing of base-2 was started; no run has finished it, so GDS,
-  hand-off views, extraction, power, IR drop, DRC and LVS are not run. A
-  detailed route takes about 35 GB, so only one can run at a time here.
+- Detailed routing takes 3 h 25 min at 8 threads and peaks at 35.8 GB (run
+  base-3 route), so only one can run at a time here. Its first iteration
+  leaves about 18,700 markers; why so many was not found.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
 - The latency assertion takes a block's last read address to be five cycles
