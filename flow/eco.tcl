@@ -110,7 +110,48 @@ global_route -end_incremental
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net beside a changed cell whose old wires block it. Then the wires of every
+# net within 2 um of a changed cell are destroyed as well, and it runs again.
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+  puts $timing "eco: detailed route stopped ($message), neighbouring nets rerouted"
+  set halo [dbu 2.0]
+  set areas {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+      dict set touched [$net getName] $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr neighbours
+      }
+    }
+  }
+  puts $timing "eco: wires of $neighbours more nets destroyed"
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
 
 # Markers left by the router
 set markers 0

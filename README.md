@@ -95,9 +95,12 @@ in its commit message.
 
 - Clock tree: the tree meets the 30 ps skew and port-register limits with
   placement estimates of its wires (run base-3 tree). SRAM clock pins lead
-  their registers by 14.9 to 68.9 ps against the planned 60 ps, and 6,535 hold
-  buffers sit mostly on scan paths that cross clone groups; stitching the
-  chains in clock-arrival order would remove most of them.
+  their registers by 14.9 to 68.9 ps against the planned 60 ps. Hold repair
+  after the tree adds 6,535 cells, and 7,228 of the 7,695 pins at the ends of
+  the hold-cell chains are scan inputs (SI), so nearly all of them serve the
+  shift paths. Which part of each shift path's hold (clock skew between
+  neighbours, the 10 ps uncertainty or the 15 ps repair margin) calls for
+  them was not measured.
 - Detailed routing takes 3 h 25 min at 8 threads and peaks at 35.8 GB (run
   base-3 route), so only one can run at a time here. Its first iteration
   leaves about 18,700 markers; why so many was not found.
