@@ -66,5 +66,6 @@ The earlier run inserted 40 hold buffers, this one 6,535, from nearly the
 same count of endpoints below the 15 ps margin (7,610 and 7,664). Why the
 earlier repair stopped was not found. Both final lines are timed with
 ``scan_en`` held at 0, so they do not show the shift paths, which repair
-sees with ``scan_en`` free. Stitching chains in clock-arrival order would
-remove most of them. It is not done yet.
+sees with ``scan_en`` free. On the same tree, 7,228 of the 7,695 pins at
+the ends of the hold-cell chains are scan inputs (SI). Whether stitching the
+chains in clock-arrival order would remove them was not measured.
