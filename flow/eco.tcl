@@ -30,12 +30,14 @@ unset_case_analysis [get_ports scan_en]
 set setup_wns [sta::worst_slack -scene ss -max]
 set hold_wns [sta::worst_slack -scene ff -min]
 set_case_analysis 0 [get_ports scan_en]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts $timing "slew and capacitance violations: $electrical"
 
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
 set eco_on [expr {$::env(FLOW_ECO) ne "0"}]
-if {!$eco_on || ($setup_wns >= $eco_setup_margin_ps && $hold_wns >= $eco_hold_margin_ps)} {
-  puts $timing [expr {$eco_on ? "no slack under the margins: the routed database is kept as it is" : "FLOW_ECO=0: the routed database is kept as it is"}]
+if {!$eco_on || ($setup_wns >= $eco_setup_margin_ps && $hold_wns >= $eco_hold_margin_ps && !$electrical)} {
+  puts $timing [expr {$eco_on ? "nothing to repair: the routed database is kept as it is" : "FLOW_ECO=0: the routed database is kept as it is"}]
   close $timing
   write_db $run_dir/7_eco.odb
   file copy -force $run_dir/7_route.spef $run_dir/7_eco.spef
@@ -56,6 +58,12 @@ set_global_routing_layer_adjustment M4 0.40
 set_global_routing_layer_adjustment M5-M6 0.10
 set_global_routing_layer_adjustment M7 0.30
 global_route -start_incremental
+
+# Routed wires can break the slew and capacitance limits that held at
+# global route
+if {$electrical} {
+  repair_design
+}
 
 # The flow's extraction is not sign-off's, so setup is repaired to a small
 # margin, as hold is.
@@ -177,6 +185,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $run_dir/7_eco.spef
 }
 timing_line $timing "after the eco"
+puts $timing "slew and capacitance violations: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
 puts $timing "router markers: $markers"
 close $timing
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_paths.txt
