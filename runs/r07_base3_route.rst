@@ -9,8 +9,26 @@ for a first whole sign-off run.
 The figures below were read from the run's reports (``route_timing.txt``,
 ``route_summary.txt``, the router's log) when it finished. The build folder
 that held them was lost with the machine before they were committed, so the
-tool's own lines are not quoted here; the flow is being run again from the
-committed scripts at the same thread count, and this record gains them then.
+tool's own lines are not quoted from that run. The flow was run again from
+the committed scripts (commit 4256347, whose placement, tree and route scripts
+equal cdd520d's) at the same 8 threads, and repeated it step for step:
+
+.. code-block:: text
+
+   setup ss: worst slack 17.7 ps, tns 0.0 ps          (placement)
+   repaired               setup ss: wns      0.5 ps   hold ff: wns    14.8 ps
+   global route           setup ss: wns    -58.3 ps, tns   -11646.3 ps   hold ff: wns    -5.4 ps
+   [INFO DRT-0199]   Number of violations = 18688.
+   [INFO DRT-0199]   Number of violations = 2195.
+   [INFO DRT-0199]   Number of violations = 1184.
+   [INFO DRT-0199]   Number of violations = 50.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+
+The repeated detailed route took from 17:15 to past 22:10 at 8 threads
+(33.6 GB), longer than the first; it had not written its database when this
+record was last updated.
 
 Global and detailed route
 -------------------------
