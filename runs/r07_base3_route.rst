@@ -16,8 +16,9 @@ equal cdd520d's) at the same 8 threads, and repeated it step for step:
 .. code-block:: text
 
    setup ss: worst slack 17.7 ps, tns 0.0 ps          (placement)
-   repaired               setup ss: wns      0.5 ps   hold ff: wns    14.8 ps
+   repaired (tree stage)  setup ss: wns      0.5 ps   hold ff: wns    14.8 ps
    global route           setup ss: wns    -58.3 ps, tns   -11646.3 ps   hold ff: wns    -5.4 ps
+   global route, repaired setup ss: wns    -28.0 ps, tns     -138.9 ps   hold ff: wns    14.8 ps
    [INFO DRT-0199]   Number of violations = 18688.
    [INFO DRT-0199]   Number of violations = 2195.
    [INFO DRT-0199]   Number of violations = 1184.
