@@ -27,9 +27,13 @@ equal cdd520d's) at the same 8 threads, and repeated it step for step:
    [INFO DRT-0199]   Number of violations = 5.
    [INFO DRT-0199]   Number of violations = 5.
 
-The repeated detailed route took from 17:15 to past 22:10 at 8 threads
-(33.6 GB), longer than the first; it had not written its database when this
-record was last updated.
+   [INFO DRT-0199]   Number of violations = 0.
+   routed, extracted      setup ss: wns    -36.8 ps, tns     -126.0 ps   hold ff: wns     0.2 ps, tns      0.0 ps
+   router markers: 0
+
+The repeated detailed route took from 17:15 to 22:16 at 8 threads, with
+33.6 GB at its last iterations, which is longer than the first run's
+3 h 25 min although its result is the same.
 
 Global and detailed route
 -------------------------
