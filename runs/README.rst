@@ -114,7 +114,7 @@ it.
      - 0
      - 0 router markers
      - not measured
-     - r07_base3_route.rst
+     - r07_base3_route.rst, r08_base3_signoff.rst
 
 RTL freeze
 ----------

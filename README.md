@@ -12,16 +12,19 @@ hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 
 The design is **not signed off**. The RTL is frozen, and the flow has taken it
 through the clock tree and detailed routing to a GDS (run base-3 route, 0
-router markers), with setup 36.8 ps short at SS after extraction. The ECO
-stage that is to repair it has not run, and the whole sign-off run is open
-(see `signoff/pending`).
+router markers). The first whole sign-off run on it had not ended when this
+was written. Of what it had reported, LVS, grid, placement, equivalence,
+gate-level simulation and crossings pass, and setup (-36.8 ps), one hold
+path (-3.9 ps), slew at 29 to 38 pins and, by the own report, clock skew
+(42.0 ps) miss. The ECO stage that is to repair them has not run (see
+`signoff/pending` and `runs/r08_base3_signoff.rst`).
 
 ## Targets
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | -36.8 ps (TNS -126.0 ps) after routing, flow extraction; sign-off timing not run | cdd520d, base-3 route |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +0.2 ps after routing, flow extraction | cdd520d, base-3 route |
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | -36.8 ps, 11 endpoints, in sign-off timing (the flow's extraction gives the same) | cdd520d, base-3 route, sign-off run of r08 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | -3.9 ps at SS, -0.9 ps at FF, one input path (`gaze_y[2]`), in sign-off timing; the flow read +0.2 ps at FF | cdd520d, base-3 route, sign-off run of r08 |
 | `clk_reg`, scan shift | 8 ns, 5 ns | constrained in the SDC (early sign-off passes); slack not measured | 1771487, base-2 |
 | Port budgets (380, 425, 470 ps, 3.2 ns) | as the specification | in the SDC from the mean clock arrival; early sign-off `sdc` passes | 1771487, base-2 |
 | Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 08d486a, bench `workload` |
@@ -34,10 +37,10 @@ stage that is to repair it has not run, and the whole sign-off run is open
 | SLVT share | at most 28% of cells | 3.4% of 73,903 cells in the final database | cdd520d, base-3 route |
 | Pins | pixel west, output east, register and gaze south, none north | floorplan check passes | 1771487, base-2 |
 | Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | in the GDS no M7 shape lies within spacing of the 1,674 reserved tracks (`make m7-tracks`) | cdd520d, base-3 route |
-| Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates | 1771487, base-2 |
-| Static IR drop | 1.5% per rail (the block's half of 3%) | not measured | |
-| Clock skew, port registers | 30 ps | clk_core skew 27.1 ps SS, 26.2 ps FF; port registers within 8.4 ps SS, 14.6 ps FF of the mean; clk_reg 11.0 ps (placement estimates of the wires) | 9ab12ce, base-3 tree |
-| DRC, LVS, antennas | clean | 0 detailed-router markers, 0 antenna findings (the kit has no antenna rules); sign-off DRC and LVS not run | cdd520d, base-3 route |
+| Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates; all 9 chains flush in the own shift simulation of the final netlist | cdd520d, base-3 route |
+| Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.86 mV, 1.09% (estimate: SRAMs typical-only, 3 mW each); VSS and the verdict not yet out | cdd520d, base-3 route, sign-off run of r08 |
+| Clock skew, port registers | 30 ps | on the extracted final layout clk_core skew 42.0 ps SS, 36.3 ps FF (misses); port registers within 15.0 ps SS, 21.3 ps FF of the mean; clk_reg 10.1 ps (own clock report) | cdd520d, base-3 route |
+| DRC, LVS, antennas | clean | 0 detailed-router markers; sign-off LVS passes (SRAMs as black boxes); sign-off DRC had not reported | cdd520d, base-3 route |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
 
