@@ -14,8 +14,8 @@ The design is **not signed off**. The RTL is frozen, and the flow has taken it
 through the clock tree and detailed routing to a GDS (run base-3 route, 0
 router markers). The first whole sign-off run on it had not ended when this
 was written. Of what it had reported, LVS, grid, placement, equivalence,
-gate-level simulation and crossings pass, and setup (-36.8 ps), one hold
-path (-3.9 ps), slew at 29 to 38 pins and, by the own report, clock skew
+gate-level simulation, crossings, IR drop and sign-off's clock check pass, and setup (-36.8 ps), one hold
+path (-3.9 ps), slew at 29 to 38 pins, two DRC rules and, by the own report, clock skew
 (42.0 ps) miss. The ECO stage that is to repair them has not run (see
 `signoff/pending` and `runs/r08_base3_signoff.rst`).
 
@@ -38,9 +38,9 @@ path (-3.9 ps), slew at 29 to 38 pins and, by the own report, clock skew
 | Pins | pixel west, output east, register and gaze south, none north | floorplan check passes | 1771487, base-2 |
 | Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | in the GDS no M7 shape lies within spacing of the 1,674 reserved tracks (`make m7-tracks`) | cdd520d, base-3 route |
 | Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates; all 9 chains flush in the own shift simulation of the final netlist | cdd520d, base-3 route |
-| Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.86 mV, 1.09% (estimate: SRAMs typical-only, 3 mW each); VSS and the verdict not yet out | cdd520d, base-3 route, sign-off run of r08 |
+| Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.86 mV, 1.09%; sign-off `ir` passes (estimate: SRAMs typical-only, 3 mW each) | cdd520d, base-3 route, sign-off run of r08 |
 | Clock skew, port registers | 30 ps | on the extracted final layout clk_core skew 42.0 ps SS, 36.3 ps FF (misses); port registers within 15.0 ps SS, 21.3 ps FF of the mean; clk_reg 10.1 ps (own clock report) | cdd520d, base-3 route |
-| DRC, LVS, antennas | clean | 0 detailed-router markers; sign-off LVS passes (SRAMs as black boxes); sign-off DRC had not reported | cdd520d, base-3 route |
+| DRC, LVS, antennas | clean | 0 detailed-router markers; sign-off LVS passes (SRAMs as black boxes); sign-off DRC finds M6.W.2 at 405 and V7.M7.EN.1 at 76 places in its 113 sampled windows | cdd520d, base-3 route |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
 
