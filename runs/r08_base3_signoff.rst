@@ -29,7 +29,7 @@ repaired after detailed routing. Both are what the ECO stage is for, which
 now also runs ``repair_design`` when it counts slew or capacitance
 violations.
 
-Later in the run, ``mutants`` passed, and ``ir``, ``clocks``, ``sdc``,
+Later in the run, ``mutants`` passed, and ``routing``, ``ir``, ``clocks``, ``sdc``,
 ``constrained`` and ``exceptions`` failed only on their pending rows, so they
 pass. ``drc`` ran on 113 of the die's 561 windows and found two rules that
 stock blocks do not break:
