@@ -7,12 +7,13 @@ CHECK_STAGE ?= 6_cts
 BACKFLOW_DIR := build/backflow/$(FLOW_RUN)
 bad_cases = $(or $(sort $(wildcard tests/cases/backflow_bad/$(1)_*)),$(error no bad case for $(1) in tests/cases/backflow_bad))
 
-.PHONY: cts route eco finish gds views clock-report vt-share scan-shift reset-xcheck \
+.PHONY: cts route eco split finish gds views clock-report vt-share scan-shift reset-xcheck \
         clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad backflow-bad
 
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
 eco: $(FLOW_DIR)/7_eco.odb
+split: $(FLOW_DIR)/7_split.odb
 finish gds: $(FLOW_DIR)/8_final.gds
 views: $(FLOW_DIR)/views/fpe_encoder.lef
 
@@ -48,8 +49,21 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
 	         wait $$! && test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_eco_report_*.log; exit 1; }; \
 	         cat $(FLOW_DIR)/reports/eco_timing.txt'
 
+# Net split where a pin still misses its slew limit: new buffers, and only
+# the changed nets routed again around the held wires of all others
+$(FLOW_DIR)/7_split.odb: $(FLOW_DIR)/7_eco.odb FORCE
+	@STAGE_KEY="$(FLOW_ECO)" $(STAGE) $(FLOW_DIR)/7_split.hash $@ \
+	  $< $(FLOW_DIR)/7_eco.spef flow/split.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
+	  sh -c 'rm -f $(FLOW_DIR)/reports/split.txt; \
+	         for step in find edit route extract; do SPLIT_STEP=$$step $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_$$step.log 2>&1 || \
+	           { tail -20 $(FLOW_DIR)/7_split_$$step.log; exit 1; }; done; \
+	         SPLIT_STEP=report SPLIT_CORNER=ss $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_ss.log 2>&1 & \
+	         SPLIT_STEP=report SPLIT_CORNER=ff $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_ff.log 2>&1; status=$$?; \
+	         wait $$! && test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_split_report_*.log; exit 1; }; \
+	         cat $(FLOW_DIR)/reports/split.txt'
+
 # Fill, final database, DEF, netlist and GDS
-$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_eco.odb FORCE
+$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_split.odb FORCE
 	@$(STAGE) $(FLOW_DIR)/8_final.hash $@ \
 	  $< flow/finish.tcl flow/grid_stacks.tcl $(FLOW_OPENROAD) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -- \
 	  sh -c '$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/8_final.log 2>&1 || { tail -20 $(FLOW_DIR)/8_final.log; exit 1; }'

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $run_dir/7_eco.odb
+read_db $run_dir/7_split.odb
 set block [ord::get_db_block]
 set reports $run_dir/reports
 
@@ -81,7 +81,7 @@ if {$gaps} {
 
 write_db $run_dir/8_final.odb
 write_def $run_dir/8_final.def
-file copy -force $run_dir/7_eco.spef $run_dir/8_final.spef
+file copy -force $run_dir/7_split.spef $run_dir/8_final.spef
 write_verilog -remove_cells {FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_R} $run_dir/8_final.v
 
 # GDS

@@ -1,0 +1,693 @@
+source flow/common.tcl
+
+# Net split on the routed database: a net whose pins miss the slew limit
+# after the threshold ECO gets its loads shared among new buffers, and only
+# the changed nets are routed again.
+#
+# A plain detailed route after inserting cells goes over the whole die here
+# (it had done 10% of its first pass after 30 minutes). So the route session
+# holds every other net's wires as they are. For the session, each unchanged
+# net is made special, with a copy of its wire's shapes and of its patches
+# (read from the database's DEF, since the path shapes leave them out) as
+# special wires, which the router keeps clear of and never moves; its own
+# wire is detached from it while the router runs, since the router removes
+# the wires of the nets that it does not route, and its guides are dropped.
+# Only the changed nets are then globally and detailed routed. Afterwards
+# the copies are removed, the wires attached again and the nets made regular;
+# each held net's wire is compared with a checksum taken before (shapes,
+# coordinates, via names, decoded steps), and any difference, any router
+# marker or any unrouted changed net stops the stage.
+#
+# The stage runs as sessions, SPLIT_STEP naming each:
+#   find     SS and FF: the nets with a pin over its slew limit
+#   edit     the buffers placed at the centres of their load groups, on free
+#            sites without wires of other nets on V1 or M2 above them; the
+#            changed nets' wires removed
+#   route    the changed nets routed around the held nets
+#   extract  extraction, in a session whose database is not written
+#   report   SS alone, then FF alone: timing and slew after the split
+
+set step $::env(SPLIT_STEP)
+set reports $run_dir/reports
+set block ""
+
+# Loads a split buffer drives at most, and the buffer
+set split_loads 26
+set split_buffer BUFx6f_ASAP7_75t_L
+# Nets with fewer loads are not split (a slew miss there is a driver matter)
+set split_min_loads 16
+# Site search around a load group's centre (um)
+set search_dx 4.0
+set search_dy 3.0
+# Layers above a new cell that must hold no wire of another net
+set clear_layers {M1 V1 M2}
+
+proc note {line} {
+  set channel [open $::reports/split.txt a]
+  puts $channel $line
+  close $channel
+  puts $line
+}
+
+proc read_one_corner {corner} {
+  source $::platform_dir/liberty_suppressions.tcl
+  define_corners $corner
+  set kit [string toupper $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach lib [cell_libs $vt $kit] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $::sram_lib
+}
+
+proc load_timing {db spef corner} {
+  global block run_dir
+  read_db $run_dir/$db
+  read_one_corner $corner
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  read_spef -corner $corner $run_dir/$spef
+  set block [ord::get_db_block]
+}
+
+# Every shape of a net's routed wire: {layer xmin ymin xmax ymax via}
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        lappend shapes [list via $via $x $y]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Cut and metal boxes of a via placed at x y: {layer xmin ymin xmax ymax}
+proc via_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} continue
+    lappend boxes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  }
+  return $boxes
+}
+
+proc boxes_of {shapes} {
+  set boxes {}
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via x y
+      lappend boxes {*}[via_boxes $via $x $y]
+    } else {
+      lappend boxes $shape
+    }
+  }
+  return $boxes
+}
+
+proc overlaps {a b} {
+  lassign $a - ax0 ay0 ax1 ay1
+  lassign $b - bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc read_split_nets {} {
+  set names {}
+  set channel [open $::run_dir/7_split_nets.txt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lappend names [lindex $line 0]
+  }
+  close $channel
+  return $names
+}
+
+proc changed_patches {patches changed} {
+  set count 0
+  foreach name $changed {
+    if {[dict exists $patches $name]} {
+      incr count [llength [dict get $patches $name]]
+    }
+  }
+  return $count
+}
+
+proc read_changed_nets {} {
+  set names {}
+  set channel [open $::run_dir/7_split_changed.txt]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne ""} {
+      lappend names [lindex $line 0]
+    }
+  }
+  close $channel
+  return $names
+}
+
+# k groups of load pins by location (Lloyd's iterations from a start spread
+# along y; deterministic)
+proc group_loads {loads k} {
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend points [list $iterm $x $y]
+  }
+  set sorted [lsort -integer -index 2 $points]
+  set centres {}
+  for {set i 0} {$i < $k} {incr i} {
+    set point [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $k)}]]
+    lappend centres [list [lindex $point 1] [lindex $point 2]]
+  }
+  for {set round 0} {$round < 30} {incr round} {
+    set groups [lrepeat $k {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set best 0
+      set best_d 1e30
+      for {set i 0} {$i < $k} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$d < $best_d} {
+          set best_d $d
+          set best $i
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set moved 0
+    for {set i 0} {$i < $k} {incr i} {
+      set group [lindex $groups $i]
+      if {![llength $group]} continue
+      set sx 0
+      set sy 0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+      }
+      set centre [list [expr {round(double($sx) / [llength $group])}] [expr {round(double($sy) / [llength $group])}]]
+      if {$centre ne [lindex $centres $i]} {
+        set moved 1
+        lset centres $i $centre
+      }
+    }
+    if {!$moved} break
+  }
+  set result {}
+  for {set i 0} {$i < $k} {incr i} {
+    set group [lindex $groups $i]
+    if {![llength $group]} continue
+    set iterms {}
+    foreach point $group {
+      lappend iterms [lindex $point 0]
+    }
+    lappend result [list [lindex $centres $i] $iterms]
+  }
+  return $result
+}
+
+# Boxes of other nets' wires on the clear layers near a window, from the
+# nets of the cells in and around it
+proc window_wire_boxes {window} {
+  lassign $window wx0 wy0 wx1 wy1
+  set margin [dbu 6.0]
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $wx0 - $margin || [$box xMin] > $wx1 + $margin ||
+        [$box yMax] < $wy0 - $margin || [$box yMin] > $wy1 + $margin} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  set boxes {}
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach box [boxes_of [wire_shapes $wire]] {
+      if {[lsearch -exact $::clear_layers [lindex $box 0]] < 0} continue
+      if {[overlaps [list - $wx0 $wy0 $wx1 $wy1] $box]} {
+        lappend boxes [concat $box [list $name]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The nearest free site for a cell of the master near x y: inside a row,
+# clear of every cell and blockage, and with no other net's wire on the
+# clear layers over the cell
+proc find_site {master cx cy placed} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set dx [dbu $::search_dx]
+  set dy [dbu $::search_dy]
+  set window [list [expr {$cx - $dx - $width}] [expr {$cy - $dy - $height}] [expr {$cx + $dx + $width}] [expr {$cy + $dy + $height}]]
+  lassign $window wx0 wy0 wx1 wy1
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $wx0 || [$box xMin] >= $wx1 || [$box yMax] <= $wy0 || [$box yMin] >= $wy1} continue
+    lappend cells [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach box $placed {
+    lappend cells $box
+  }
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend cells [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set wires [window_wire_boxes $window]
+  set candidates {}
+  foreach row [$::block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMax] <= $wy0 || [$rbox yMin] >= $wy1} continue
+    set site_width [[$row getSite] getWidth]
+    set ry [$rbox yMin]
+    set x0 [expr {max([$rbox xMin], $wx0)}]
+    set first [expr {[$rbox xMin] + (($x0 - [$rbox xMin] + $site_width - 1) / $site_width) * $site_width}]
+    for {set x $first} {$x + $width <= min([$rbox xMax], $wx1)} {incr x $site_width} {
+      set d [expr {abs($x + $width / 2 - $cx) + abs($ry + $height / 2 - $cy)}]
+      lappend candidates [list $d $x $ry [$row getOrient]]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate d x y orient
+    set box [list - $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    set free 1
+    foreach cell $cells {
+      if {[overlaps $box $cell]} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    foreach wire $wires {
+      if {[overlaps $box $wire]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $x $y $orient]
+    }
+  }
+  return ""
+}
+
+# The router's patches (RECT in a wire) are not among the path shapes, so
+# they are read from the database's DEF: {net {{layer x0 y0 x1 y1} ...}}
+proc def_patches {file} {
+  set patches [dict create]
+  set channel [open $file]
+  set in_nets 0
+  set net ""
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^NETS } $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    }
+    if {[string first RECT $line] < 0} continue
+    if {![regexp {(?:NEW|ROUTED) (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+          $line -> layer x y dx0 dy0 dx1 dy1]} {
+      close $channel
+      error "split: unparsed patch in $file: $line"
+    }
+    dict lappend patches $net [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+  }
+  close $channel
+  if {!$in_nets} {
+    error "split: no NETS section in $file"
+  }
+  return $patches
+}
+
+# Number of decoded steps of a wire, patches included
+proc wire_steps {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps 0
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    incr steps
+  }
+  return $steps
+}
+
+# Checksum of a net's wire: shape count and coordinate sums, vias by name,
+# and the number of decoded steps
+proc wire_signature {wire} {
+  set count [wire_steps $wire]
+  set sum 0
+  set names ""
+  foreach shape [wire_shapes $wire] {
+    incr count
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via x y
+      append names [$via getName]
+      set sum [expr {$sum + $x * 3 + $y * 7}]
+    } else {
+      lassign $shape layer x0 y0 x1 y1
+      append names $layer
+      set sum [expr {$sum + $x0 + 3 * $y0 + 5 * $x1 + 7 * $y1}]
+    }
+  }
+  return [list $count $sum [zlib crc32 $names]]
+}
+
+switch -- $step {
+  find {
+    file delete $reports/split.txt
+    set nets [dict create]
+    # Slew needs no clock latency, so both corners are loaded at once
+    read_db $run_dir/7_eco.odb
+    read_corner_libs
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FUNC)
+    foreach corner {ss ff} {
+      read_spef -corner $corner $run_dir/7_eco.spef
+    }
+    set block [ord::get_db_block]
+    if {$::env(FLOW_ECO) eq "0"} {
+      # FLOW_ECO=0 keeps the routed database as it is
+      set channel [open $run_dir/7_split_nets.txt w]
+      puts $channel "# FLOW_ECO=0: no net is split"
+      close $channel
+      note "FLOW_ECO=0: no net is split"
+      exit
+    }
+    report_check_types -max_slew -violators > $reports/split_slew_before.txt
+    set channel [open $reports/split_slew_before.txt]
+    set pins 0
+    foreach line [split [read $channel] \n] {
+      if {![string match "*VIOLATED*" $line]} continue
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin eq ""} {
+        error "split: unparsed slew line: $line"
+      }
+      incr pins
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict incr nets [$net getName]
+    }
+    close $channel
+    set channel [open $run_dir/7_split_nets.txt w]
+    puts $channel "# net, pins over the slew limit, loads"
+    dict for {name count} $nets {
+      set net [$block findNet $name]
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads < $split_min_loads} {
+        note "slew: $name has $count pins over the limit but only $loads loads; not split"
+        continue
+      }
+      puts $channel "$name $count $loads"
+      note "slew: $name has $count pins over the limit and $loads loads; split"
+    }
+    close $channel
+    note "slew before the split: $pins pins over the limit"
+  }
+  edit {
+    read_db $run_dir/7_eco.odb
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $split_buffer]
+    set changed {}
+    set placed {}
+    set count 0
+    foreach name [read_split_nets] {
+      set net [$block findNet $name]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        error "split: $name reaches a port"
+      }
+      set k [expr {([llength $loads] + $split_loads - 1) / $split_loads}]
+      set index 0
+      foreach group [group_loads $loads $k] {
+        lassign $group centre iterms
+        lassign $centre cx cy
+        set site [find_site $master $cx $cy $placed]
+        if {$site eq ""} {
+          error "split: no free site near [microns $cx] [microns $cy] um for $name"
+        }
+        lassign $site x y orient
+        set inst_name split_${name}_$index
+        set inst [odb::dbInst_create $block $master $inst_name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend placed [list - $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+        set new_net [odb::dbNet_create $block ${name}_split$index]
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $new_net
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+        lappend changed [$new_net getName]
+        note [format "%s: %s at %.3f %.3f um %s drives %d loads (group centre %.3f %.3f um)" \
+          $name $inst_name [microns $x] [microns $y] $orient [llength $iterms] [microns $cx] [microns $cy]]
+        incr index
+        incr count
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend changed $name
+    }
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+    set channel [open $run_dir/7_split_changed.txt w]
+    foreach name $changed {
+      puts $channel $name
+    }
+    close $channel
+    note "edit: $count buffers, [llength $changed] nets to route"
+    write_db $run_dir/7_split_edit.odb
+  }
+  route {
+    read_db $run_dir/7_split_edit.odb
+    set block [ord::get_db_block]
+    set changed [read_changed_nets]
+    if {![llength $changed]} {
+      note "route: no changed nets"
+      write_db $run_dir/7_split.odb
+      exit
+    }
+    # New cells, for the clash check below
+    set new_cells {}
+    foreach inst [$block getInsts] {
+      if {[string match split_* [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend new_cells [list [$inst getName] [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+    # Hold every other net: copy its shapes and patches as special wires,
+    # make it special
+    write_def $run_dir/7_split_edit.def
+    set patches [def_patches $run_dir/7_split_edit.def]
+    set held {}
+    set special_iterms {}
+    set signatures [dict create]
+    set boxes 0
+    set patch_count 0
+    set clashes {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      if {[lsearch -exact $changed [$net getName]] >= 0} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        set shapes [wire_shapes $wire]
+        dict set signatures [$net getName] [wire_signature $wire]
+        set swire [odb::dbSWire_create $net ROUTED]
+        if {[dict exists $patches [$net getName]]} {
+          lappend shapes {*}[dict get $patches [$net getName]]
+          incr patch_count [llength [dict get $patches [$net getName]]]
+        }
+        foreach shape $shapes {
+          if {[lindex $shape 0] eq "via"} {
+            lassign $shape - via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+          } else {
+            lassign $shape layer x0 y0 x1 y1
+            odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
+          }
+          incr boxes
+        }
+        foreach box [boxes_of $shapes] {
+          if {[lsearch -exact $clear_layers [lindex $box 0]] < 0} continue
+          foreach cell $new_cells {
+            if {[overlaps $box [lindex $cell 1]]} {
+              lappend clashes "[lindex $cell 0] under [$net getName] on [lindex $box 0]"
+            }
+          }
+        }
+      }
+      # The router reads every net's guides from the database; a held net
+      # keeps its wires and loses only its guides, which nothing after
+      # routing reads
+      $net clearGuides
+      $net setSpecial
+      foreach iterm [$net getITerms] {
+        if {![$iterm isSpecial]} {
+          $iterm setSpecial
+          lappend special_iterms $iterm
+        }
+      }
+      lappend held $net
+    }
+    note "route: [llength $held] nets held with $boxes shapes ($patch_count patches), [llength $changed] nets to route"
+    if {$patch_count != [expr {[dict size $patches] ? [llength [concat {*}[dict values $patches]]] : 0}] - [changed_patches $patches $changed]} {
+      error "split: patches of unknown nets in the DEF"
+    }
+    if {[llength $clashes]} {
+      error "split: new cells under other nets' wires: [lrange $clashes 0 9]"
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment M2 0.60
+    set_global_routing_layer_adjustment M3 0.50
+    set_global_routing_layer_adjustment M4 0.40
+    set_global_routing_layer_adjustment M5-M6 0.10
+    set_global_routing_layer_adjustment M7 0.30
+    global_route -allow_congestion -verbose
+    file delete $reports/split_drc.rpt
+    # The router writes new access points; with the old ones of the routed
+    # database in place it stops with a segmentation fault
+    foreach ap [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $ap
+    }
+    # The router removes the wires of every net that it did not route, so
+    # the held wires are detached from their nets while it runs
+    set detached {}
+    foreach net $held {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        $wire detach
+        lappend detached $net $wire
+      }
+    }
+    detailed_route -output_drc $reports/split_drc.rpt -verbose 1
+    foreach {net wire} $detached {
+      if {[$net getWire] ne "NULL"} {
+        error "split: the router gave the held net [$net getName] a wire"
+      }
+      $wire attach $net
+    }
+    set markers 0
+    if {[file exists $reports/split_drc.rpt]} {
+      set channel [open $reports/split_drc.rpt]
+      foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+          incr markers
+        }
+      }
+      close $channel
+    }
+    # Release the held nets and compare their wires with the checksums
+    foreach iterm $special_iterms {
+      $iterm clearSpecial
+    }
+    set differ {}
+    foreach net $held {
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      set wire [$net getWire]
+      set signature [expr {$wire eq "NULL" ? "" : [wire_signature $wire]}]
+      set before [expr {[dict exists $signatures [$net getName]] ? [dict get $signatures [$net getName]] : ""}]
+      if {$signature ne $before} {
+        lappend differ [$net getName]
+      }
+    }
+    set unrouted {}
+    foreach name $changed {
+      if {[[$block findNet $name] getWire] eq "NULL"} {
+        lappend unrouted $name
+      }
+    }
+    note "route: router markers $markers, held nets changed [llength $differ], changed nets unrouted [llength $unrouted]"
+    if {[llength $differ] || [llength $unrouted] || $markers} {
+      write_db $run_dir/7_split_failed.odb
+      error "split: held nets changed: [lrange $differ 0 9]; unrouted: $unrouted; markers: $markers"
+    }
+    write_db $run_dir/7_split.odb
+  }
+  extract {
+    read_db $run_dir/7_split.odb
+    set channel [open $platform_dir/setRC.tcl]
+    set vias 0
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+        incr vias
+      }
+    }
+    close $channel
+    if {!$vias} {
+      error "split: no via resistance in the platform's setRC.tcl"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $run_dir/7_split.spef
+  }
+  report {
+    set corner $::env(SPLIT_CORNER)
+    load_timing 7_split.odb 7_split.spef $corner
+    set_case_analysis 0 [get_ports scan_en]
+    set setup [sta::worst_slack -scene $corner -max]
+    set hold_func [sta::worst_slack -scene $corner -min]
+    unset_case_analysis [get_ports scan_en]
+    set hold [sta::worst_slack -scene $corner -min]
+    report_check_types -max_slew -violators > $reports/split_slew_$corner.txt
+    set line [format "after the split %s: setup %7.1f ps, hold %6.1f ps (scan_en 0: %6.1f), slew violations %d, cap violations %d" \
+      $corner $setup $hold $hold_func [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    note $line
+    set changed [read_changed_nets]
+    foreach name $changed {
+      set worst 0
+      foreach iterm [[$block findNet $name] getITerms] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      note [format "  %s %s: worst slew %.1f ps" $corner $name $worst]
+    }
+    if {[llength $changed]} {
+      report_checks -path_delay max -through [get_pins split_*/Y] -digits 1 -fields {slew cap fanout} > $reports/split_setup_path_$corner.txt
+    }
+  }
+  default {
+    error "split: unknown SPLIT_STEP $step"
+  }
+}
