@@ -54,9 +54,18 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
 $(FLOW_DIR)/7_split.odb: $(FLOW_DIR)/7_eco.odb FORCE
 	@STAGE_KEY="$(FLOW_ECO)" $(STAGE) $(FLOW_DIR)/7_split.hash $@ \
 	  $< $(FLOW_DIR)/7_eco.spef flow/split.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
-	  sh -c 'rm -f $(FLOW_DIR)/reports/split.txt; \
-	         for step in find edit route extract; do SPLIT_STEP=$$step $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_$$step.log 2>&1 || \
+	  sh -c 'rm -f $(FLOW_DIR)/reports/split.txt $(FLOW_DIR)/7_split_extra.txt; \
+	         for step in find edit; do SPLIT_STEP=$$step $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_$$step.log 2>&1 || \
 	           { tail -20 $(FLOW_DIR)/7_split_$$step.log; exit 1; }; done; \
+	         for round in 1 2 3 4; do \
+	           SPLIT_STEP=route SPLIT_ROUND=$$round $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_route_$$round.log 2>&1 || \
+	             { tail -20 $(FLOW_DIR)/7_split_route_$$round.log; exit 1; }; \
+	           SPLIT_STEP=check SPLIT_ROUND=$$round $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_check_$$round.log 2>&1; status=$$?; \
+	           test $$status -eq 3 || break; \
+	         done; \
+	         test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_split_check_$$round.log; exit 1; }; \
+	         SPLIT_STEP=extract $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_extract.log 2>&1 || \
+	           { tail -20 $(FLOW_DIR)/7_split_extract.log; exit 1; }; \
 	         SPLIT_STEP=report SPLIT_CORNER=ss $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_ss.log 2>&1 & \
 	         SPLIT_STEP=report SPLIT_CORNER=ff $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_ff.log 2>&1; status=$$?; \
 	         wait $$! && test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_split_report_*.log; exit 1; }; \

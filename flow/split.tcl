@@ -18,12 +18,22 @@ source flow/common.tcl
 # coordinates, via names, decoded steps), and any difference, any router
 # marker or any unrouted changed net stops the stage.
 #
+# The router's count in that session misses spacing between a changed net
+# and a held one (three corner-spacing markers were first found so, by the
+# sign-off command's routing check), so a session of its own runs the
+# router's check over the changed nets' region with every net regular. The
+# other net of each marker between a changed net and another is then routed
+# again with the changed nets, in a new round from the edited database, up
+# to four rounds. A marker on a changed net alone is counted and left.
+#
 # The stage runs as sessions, SPLIT_STEP naming each:
 #   find     SS and FF: the nets with a pin over its slew limit
 #   edit     the buffers placed at the centres of their load groups, on free
-#            sites without wires of other nets on V1 or M2 above them; the
-#            changed nets' wires removed
-#   route    the changed nets routed around the held nets
+#            sites without wires of other nets on M1, V1 or M2 above them;
+#            the changed nets' wires removed
+#   route    one round (SPLIT_ROUND): the changed nets routed around the
+#            held nets
+#   check    the router's check of the round's result, every net regular
 #   extract  extraction, in a session whose database is not written
 #   report   SS alone, then FF alone: timing and slew after the split
 
@@ -41,6 +51,10 @@ set search_dx 4.0
 set search_dy 3.0
 # Layers above a new cell that must hold no wire of another net
 set clear_layers {M1 V1 M2}
+# Route rounds at most, and the margin of the router's check around the
+# changed nets (um)
+set max_rounds 4
+set check_margin 1.0
 
 proc note {line} {
   set channel [open $::reports/split.txt a]
@@ -148,9 +162,9 @@ proc changed_patches {patches changed} {
   return $count
 }
 
-proc read_changed_nets {} {
+proc read_changed_nets {{file 7_split_changed.txt}} {
   set names {}
-  set channel [open $::run_dir/7_split_changed.txt]
+  set channel [open $::run_dir/$file]
   foreach line [split [read $channel] \n] {
     if {[string trim $line] ne ""} {
       lappend names [lindex $line 0]
@@ -382,6 +396,192 @@ proc wire_signature {wire} {
   return [list $count $sum [zlib crc32 $names]]
 }
 
+# One route round: every net but the changed ones held, the changed nets
+# routed, the held nets released and compared with their checksums
+proc route_round {changed new_cells patches round} {
+  set block $::block
+  set held {}
+  set special_iterms {}
+  set signatures [dict create]
+  set boxes 0
+  set patch_count 0
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[lsearch -exact $changed [$net getName]] >= 0} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [wire_shapes $wire]
+      dict set signatures [$net getName] [wire_signature $wire]
+      if {[dict exists $patches [$net getName]]} {
+        lappend shapes {*}[dict get $patches [$net getName]]
+        incr patch_count [llength [dict get $patches [$net getName]]]
+      }
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape - via x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          lassign $shape layer x0 y0 x1 y1
+          odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
+        }
+        incr boxes
+      }
+      foreach box [boxes_of $shapes] {
+        if {[lsearch -exact $::clear_layers [lindex $box 0]] < 0} continue
+        foreach cell $new_cells {
+          if {[overlaps $box [lindex $cell 1]]} {
+            lappend clashes "[lindex $cell 0] under [$net getName] on [lindex $box 0]"
+          }
+        }
+      }
+    }
+    # The router reads every net's guides from the database; a held net
+    # keeps its wires and loses only its guides, which nothing after
+    # routing reads
+    $net clearGuides
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+      if {![$iterm isSpecial]} {
+        $iterm setSpecial
+        lappend special_iterms $iterm
+      }
+    }
+    lappend held $net
+  }
+  note "route round $round: [llength $held] nets held with $boxes shapes ($patch_count patches), [llength $changed] nets to route"
+  if {$patch_count != [expr {[dict size $patches] ? [llength [concat {*}[dict values $patches]]] : 0}] - [changed_patches $patches $changed]} {
+    error "split: patches of unknown nets in the DEF"
+  }
+  if {[llength $clashes]} {
+    error "split: new cells under other nets' wires: [lrange $clashes 0 9]"
+  }
+  global_route -allow_congestion -verbose
+  set report $::reports/split_drc_$round.rpt
+  file delete $report
+  # The router writes new access points; with the old ones of the routed
+  # database in place it stops with a segmentation fault
+  foreach ap [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $ap
+  }
+  # The router removes the wires of every net that it did not route, so
+  # the held wires are detached from their nets while it runs
+  set detached {}
+  foreach net $held {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      lappend detached $net $wire
+    }
+  }
+  detailed_route -output_drc $report -verbose 1
+  foreach {net wire} $detached {
+    if {[$net getWire] ne "NULL"} {
+      error "split: the router gave the held net [$net getName] a wire"
+    }
+    $wire attach $net
+  }
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  # Release the held nets and compare their wires with the checksums
+  foreach iterm $special_iterms {
+    $iterm clearSpecial
+  }
+  set differ {}
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    set wire [$net getWire]
+    set signature [expr {$wire eq "NULL" ? "" : [wire_signature $wire]}]
+    set before [expr {[dict exists $signatures [$net getName]] ? [dict get $signatures [$net getName]] : ""}]
+    if {$signature ne $before} {
+      lappend differ [$net getName]
+    }
+  }
+  set unrouted {}
+  foreach name $changed {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
+  }
+  note "route round $round: router markers $markers, held nets changed [llength $differ], changed nets unrouted [llength $unrouted]"
+  if {[llength $differ] || [llength $unrouted] || $markers} {
+    write_db $::run_dir/7_split_failed.odb
+    error "split: held nets changed: [lrange $differ 0 9]; unrouted: $unrouted; markers: $markers"
+  }
+}
+
+# The router's check over the changed nets' region, with every net regular:
+# the pairs of nets of each marker that holds a changed net and another net,
+# and the number of markers on a changed net alone
+proc region_markers {changed round} {
+  set block $::block
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach name $changed {
+    foreach box [boxes_of [wire_shapes [[$block findNet $name] getWire]]] {
+      lassign $box - bx0 by0 bx1 by1
+      set x0 [expr {min($x0, $bx0)}]
+      set y0 [expr {min($y0, $by0)}]
+      set x1 [expr {max($x1, $bx1)}]
+      set y1 [expr {max($y1, $by1)}]
+    }
+  }
+  set margin [dbu $::check_margin]
+  set box [list [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
+  set report $::reports/split_check_$round.rpt
+  file delete $report
+  drt::check_drc -box $box -output_file $report -marker_name split_check_$round
+  if {![file exists $report]} {
+    error "split: the router's check wrote no report"
+  }
+  set pairs {}
+  set own 0
+  set count 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set nets {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend nets $name
+      }
+    }
+    set mine 0
+    foreach name $nets {
+      if {[lsearch -exact $changed $name] >= 0} {
+        set mine 1
+      }
+    }
+    if {!$mine} continue
+    if {[llength [lsort -unique $nets]] > 1} {
+      lappend pairs [lsort -unique $nets]
+    } else {
+      incr own
+    }
+  }
+  close $channel
+  note [format "route round %d: router check of %.1f %.1f %.1f %.1f um: %d markers" $round \
+    [microns [lindex $box 0]] [microns [lindex $box 1]] [microns [lindex $box 2]] [microns [lindex $box 3]] $count]
+  return [list $pairs $own]
+}
+
 switch -- $step {
   find {
     file delete $reports/split.txt
@@ -497,15 +697,32 @@ switch -- $step {
     write_db $run_dir/7_split_edit.odb
   }
   route {
+    # One round: the nets of the edit, and those that earlier rounds' checks
+    # added, routed around all others
+    set round $::env(SPLIT_ROUND)
     read_db $run_dir/7_split_edit.odb
     set block [ord::get_db_block]
     set changed [read_changed_nets]
+    if {[file exists $run_dir/7_split_extra.txt]} {
+      set channel [open $run_dir/7_split_extra.txt]
+      foreach name [regexp -all -inline {\S+} [read $channel]] {
+        if {[lsearch -exact $changed $name] < 0} {
+          lappend changed $name
+        }
+      }
+      close $channel
+    }
+    set channel [open $run_dir/7_split_routed.txt w]
+    foreach name $changed {
+      puts $channel $name
+    }
+    close $channel
     if {![llength $changed]} {
       note "route: no changed nets"
       write_db $run_dir/7_split.odb
       exit
     }
-    # New cells, for the clash check below
+    # New cells, for the clash check
     set new_cells {}
     foreach inst [$block getInsts] {
       if {[string match split_* [$inst getName]]} {
@@ -513,136 +730,55 @@ switch -- $step {
         lappend new_cells [list [$inst getName] [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
       }
     }
-    # Hold every other net: copy its shapes and patches as special wires,
-    # make it special
     write_def $run_dir/7_split_edit.def
     set patches [def_patches $run_dir/7_split_edit.def]
-    set held {}
-    set special_iterms {}
-    set signatures [dict create]
-    set boxes 0
-    set patch_count 0
-    set clashes {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} continue
-      if {[lsearch -exact $changed [$net getName]] >= 0} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        set shapes [wire_shapes $wire]
-        dict set signatures [$net getName] [wire_signature $wire]
-        set swire [odb::dbSWire_create $net ROUTED]
-        if {[dict exists $patches [$net getName]]} {
-          lappend shapes {*}[dict get $patches [$net getName]]
-          incr patch_count [llength [dict get $patches [$net getName]]]
-        }
-        foreach shape $shapes {
-          if {[lindex $shape 0] eq "via"} {
-            lassign $shape - via x y
-            odb::dbSBox_create $swire $via $x $y NONE
-          } else {
-            lassign $shape layer x0 y0 x1 y1
-            odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
-          }
-          incr boxes
-        }
-        foreach box [boxes_of $shapes] {
-          if {[lsearch -exact $clear_layers [lindex $box 0]] < 0} continue
-          foreach cell $new_cells {
-            if {[overlaps $box [lindex $cell 1]]} {
-              lappend clashes "[lindex $cell 0] under [$net getName] on [lindex $box 0]"
-            }
-          }
-        }
-      }
-      # The router reads every net's guides from the database; a held net
-      # keeps its wires and loses only its guides, which nothing after
-      # routing reads
-      $net clearGuides
-      $net setSpecial
-      foreach iterm [$net getITerms] {
-        if {![$iterm isSpecial]} {
-          $iterm setSpecial
-          lappend special_iterms $iterm
-        }
-      }
-      lappend held $net
-    }
-    note "route: [llength $held] nets held with $boxes shapes ($patch_count patches), [llength $changed] nets to route"
-    if {$patch_count != [expr {[dict size $patches] ? [llength [concat {*}[dict values $patches]]] : 0}] - [changed_patches $patches $changed]} {
-      error "split: patches of unknown nets in the DEF"
-    }
-    if {[llength $clashes]} {
-      error "split: new cells under other nets' wires: [lrange $clashes 0 9]"
-    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment M2 0.60
     set_global_routing_layer_adjustment M3 0.50
     set_global_routing_layer_adjustment M4 0.40
     set_global_routing_layer_adjustment M5-M6 0.10
     set_global_routing_layer_adjustment M7 0.30
-    global_route -allow_congestion -verbose
-    file delete $reports/split_drc.rpt
-    # The router writes new access points; with the old ones of the routed
-    # database in place it stops with a segmentation fault
-    foreach ap [$block getAccessPoints] {
-      odb::dbAccessPoint_destroy $ap
-    }
-    # The router removes the wires of every net that it did not route, so
-    # the held wires are detached from their nets while it runs
-    set detached {}
-    foreach net $held {
-      set wire [$net getWire]
+    foreach name $changed {
+      set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
-        $wire detach
-        lappend detached $net $wire
+        odb::dbWire_destroy $wire
       }
     }
-    detailed_route -output_drc $reports/split_drc.rpt -verbose 1
-    foreach {net wire} $detached {
-      if {[$net getWire] ne "NULL"} {
-        error "split: the router gave the held net [$net getName] a wire"
-      }
-      $wire attach $net
+    route_round $changed $new_cells $patches $round
+    write_db $run_dir/7_split.odb
+  }
+  check {
+    # The router's own count in the route session holds the changed nets
+    # against special wires, and its check in that session reads the same
+    # held view, so the routed database is checked again in a session of its
+    # own, every net regular. A marker between a changed net and another
+    # sends the other net into the next round (exit status 3).
+    set round $::env(SPLIT_ROUND)
+    read_db $run_dir/7_split.odb
+    set block [ord::get_db_block]
+    set changed [read_changed_nets 7_split_routed.txt]
+    if {![llength $changed]} {
+      note "check: no changed nets"
+      exit
     }
-    set markers 0
-    if {[file exists $reports/split_drc.rpt]} {
-      set channel [open $reports/split_drc.rpt]
-      foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-          incr markers
+    lassign [region_markers $changed $round] pairs own
+    note "route round $round: [llength $pairs] router-check markers between a changed net and another, $own on a changed net alone"
+    if {![llength $pairs]} {
+      exit
+    }
+    if {$round >= $max_rounds} {
+      error "split: markers left after $round rounds: [lrange $pairs 0 9]"
+    }
+    set channel [open $run_dir/7_split_extra.txt a]
+    foreach pair $pairs {
+      foreach name $pair {
+        if {[lsearch -exact $changed $name] < 0} {
+          puts $channel $name
         }
       }
-      close $channel
     }
-    # Release the held nets and compare their wires with the checksums
-    foreach iterm $special_iterms {
-      $iterm clearSpecial
-    }
-    set differ {}
-    foreach net $held {
-      foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-      }
-      $net clearSpecial
-      set wire [$net getWire]
-      set signature [expr {$wire eq "NULL" ? "" : [wire_signature $wire]}]
-      set before [expr {[dict exists $signatures [$net getName]] ? [dict get $signatures [$net getName]] : ""}]
-      if {$signature ne $before} {
-        lappend differ [$net getName]
-      }
-    }
-    set unrouted {}
-    foreach name $changed {
-      if {[[$block findNet $name] getWire] eq "NULL"} {
-        lappend unrouted $name
-      }
-    }
-    note "route: router markers $markers, held nets changed [llength $differ], changed nets unrouted [llength $unrouted]"
-    if {[llength $differ] || [llength $unrouted] || $markers} {
-      write_db $run_dir/7_split_failed.odb
-      error "split: held nets changed: [lrange $differ 0 9]; unrouted: $unrouted; markers: $markers"
-    }
-    write_db $run_dir/7_split.odb
+    close $channel
+    exit 3
   }
   extract {
     read_db $run_dir/7_split.odb
@@ -674,7 +810,7 @@ switch -- $step {
     set line [format "after the split %s: setup %7.1f ps, hold %6.1f ps (scan_en 0: %6.1f), slew violations %d, cap violations %d" \
       $corner $setup $hold $hold_func [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     note $line
-    set changed [read_changed_nets]
+    set changed [read_changed_nets 7_split_routed.txt]
     foreach name $changed {
       set worst 0
       foreach iterm [[$block findNet $name] getITerms] {
