@@ -128,6 +128,18 @@ it.
      - not measured
      - r09_base3_eco.rst
 
+   * - base-3 split
+     - 7de67aa (RTL of 1771487, base-3 ECO)
+     - split of the slew net (4 buffers, 8 nets routed around held wires), final GDS, views; SIGNOFF PASS
+     - 55,675
+     - +5.0
+     - 0
+     - +2.8
+     - 0 (changed nets only)
+     - 0 router markers; sign-off drc and routing pass (drc on sampled windows, see record)
+     - not measured
+     - r10_base3_split.rst
+
 RTL freeze
 ----------
 
@@ -142,7 +154,8 @@ mutants (30 of 30, 16 of 20). At 46% utilization the outline is a core of
 Run base-3 route is the first to finish detailed routing (0 router markers)
 and reach a GDS. Run base-3 ECO takes its routed database through the ECO
 stage of threshold swaps and the grid stack rework; sign-off on it ends
-SIGNOFF OPEN with only slew open (r09). ``base_place.png`` is the placed layout of base-2, drawn by
+SIGNOFF OPEN with only slew open (r09). Run base-3 split splits that net on
+the routed database, and sign-off on its layout ends SIGNOFF PASS (r10). ``base_place.png`` is the placed layout of base-2, drawn by
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
 

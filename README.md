@@ -10,23 +10,25 @@ hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 
 ![Routed layout, run base-3 route](runs/base_route.png)
 
-The design is **not signed off**. The RTL is frozen, and the flow has taken it
-through the clock tree, detailed routing (run base-3 route, 0 router markers)
-and an ECO stage of threshold-flavour swaps on the routed database to a GDS
-and the hand-off views (run base-3 ECO). The whole sign-off run on that
-layout ends SIGNOFF OPEN: setup and hold pass in both modes at every corner,
-and DRC (on four draws of 113 of the die's 561 windows), LVS, IR drop and
-the other checks pass. Slew is open: 25 pins at SS and 38 at FF, all on one
-net of 103 loads, are up to 33 ps over the 0.32 ns limit (see
-`signoff/pending` and `runs/r09_base3_eco.rst`).
+The design is **signed off**: the whole sign-off run on the layout of run
+base-3 split (commit 7de67aa) ends SIGNOFF PASS, with 29 checks passed and
+frozen, antenna, rebuilt, levels and faults not applicable (see
+`runs/r10_base3_split.rst`). The RTL is frozen, and the flow takes it through
+the clock tree, detailed routing (run base-3 route, 0 router markers), an ECO
+stage of threshold-flavour swaps on the routed database, a split stage that
+shares the one net left over its slew limit among four new buffers and
+routes only the changed nets again, and on to a GDS and the hand-off views.
+Figures that rest on the SRAMs' typical-only timing view, power and IR drop
+are estimates, and the sign-off command's DRC judges a sample of the die's
+windows (below).
 
 ## Targets
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | sign-off `slack` passes in func and shift at SS, TT and FF: worst +5.0 ps (func SS), +123.8 ps (func TT), +181.6 ps (func FF); before the ECO -36.8 ps at SS | 6c443c4, base-3 ECO, sign-off run of r09 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | sign-off `slack` passes in both modes at every corner: worst +2.2 ps (FF), +5.2 ps (TT), +9.0 ps (SS), all on `gaze_y[2]`; before the ECO -3.9 ps at SS | 6c443c4, base-3 ECO, sign-off run of r09 |
-| `clk_reg`, scan shift | 8 ns, 5 ns | sign-off `slack` passes in shift mode: setup +103.1 ps at SS, hold as in func | 6c443c4, base-3 ECO, sign-off run of r09 |
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | sign-off `slack` passes in func and shift at SS, TT and FF: worst +5.0 ps (func SS), +170.8 ps (func TT), +245.2 ps (func FF); before the ECO -36.8 ps at SS | 7de67aa, base-3 split, sign-off run of r10 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | sign-off `slack` passes in both modes at every corner: worst +2.0 ps (FF), +5.2 ps (TT), +9.0 ps (SS), all on `gaze_y[2]`; before the ECO -3.9 ps at SS | 7de67aa, base-3 split, sign-off run of r10 |
+| `clk_reg`, scan shift | 8 ns, 5 ns | sign-off `slack` passes in shift mode: setup +103.1 ps at SS, hold as in func | 7de67aa, base-3 split, sign-off run of r10 |
 | Port budgets (380, 425, 470 ps, 3.2 ns) | as the specification | in the SDC from the mean clock arrival; early sign-off `sdc` passes | 1771487, base-2 |
 | Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 08d486a, bench `workload` |
 | Input stalls, `input_stall_cycles` | 0 | 0 | 08d486a, bench `workload` |
@@ -35,15 +37,15 @@ net of 103 loads, are up to 33 ps over the 0.32 ns limit (see
 | Cells | about 48,000 | 55,675 at synthesis with `NUM_QUANTIZERS` = 2 (78,877 with 4) | 1771487, base-2 and base-1 |
 | Utilization at the first floorplan | 46% | 46.52% | 1771487, base-2 |
 | Outline | 2:1, long side east-west | core 317.952 x 159.030 um, die 321.408 x 162.270 um | 1771487, base-2 |
-| SLVT share | at most 28% of cells | 3.7% of 73,903 cells in the final database | 6c443c4, base-3 ECO |
+| SLVT share | at most 28% of cells | 3.7% of 73,907 cells in the final database | 7de67aa, base-3 split |
 | Pins | pixel west, output east, register and gaze south, none north | floorplan check passes | 1771487, base-2 |
-| Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | in the final GDS no M7 shape lies within spacing of the 1,674 reserved tracks (`make m7-tracks`) | 6c443c4, base-3 ECO |
-| Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates; all 9 chains flush in the own shift simulation of the final netlist | 6c443c4, base-3 ECO |
-| Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.89 mV (1.09%), VSS 7.66 mV (1.22%); sign-off `ir` passes (estimate: SRAMs typical-only, 3 mW each) | 6c443c4, base-3 ECO, sign-off run of r09 |
-| Power on the workload bench | no limit; recorded | 81.0 mW at SS, func: 60.0 mW in the SRAMs (estimate, typical-only model), 10.3 mW clock network, 2.0 mW leakage | 6c443c4, base-3 ECO, sign-off run of r09 |
-| Clock skew, port registers | 30 ps | clk_core 28.6 ps SS, 29.8 ps FF after the ECO's clock balance (42.0 and 36.3 ps before it); port registers within 9.6 ps SS, 17.2 ps FF of the mean; clk_reg 10.1 ps SS, 4.1 ps FF (own clock report, extracted wires) | 6c443c4, base-3 ECO |
-| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples, and on three more draws of 113 (seeds 7, 11, 23; their overlap not counted), `lvs` passes (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | 6c443c4, base-3 ECO, sign-off run of r09 |
-| Slew | 0.32 ns | 25 pins over at SS, 27 at TT, 38 at FF, worst 0.353 ns at FF (`_75162_/B`), all on `net9183` (103 loads on one BUFx10_ASAP7_75t_SL): open | 6c443c4, base-3 ECO, sign-off run of r09 |
+| Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | in the final GDS no M7 shape lies within spacing of the 1,674 reserved tracks (`make m7-tracks`) | 7de67aa, base-3 split |
+| Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates; all 9 chains flush in the own shift simulation of the final netlist | 7de67aa, base-3 split |
+| Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.89 mV (1.09%), VSS 7.66 mV (1.22%); sign-off `ir` passes (estimate: SRAMs typical-only, 3 mW each) | 7de67aa, base-3 split, sign-off run of r10 |
+| Power on the workload bench | no limit; recorded | 81.0 mW at SS, func: 60.0 mW in the SRAMs (estimate, typical-only model), 10.3 mW clock network, 2.0 mW leakage | 7de67aa, base-3 split, sign-off run of r10 |
+| Clock skew, port registers | 30 ps | clk_core 28.6 ps SS, 29.8 ps FF after the ECO's clock balance (42.0 and 36.3 ps before it); port registers within 9.6 ps SS, 17.1 ps FF of the mean; clk_reg 10.1 ps SS, 4.1 ps FF (own clock report, extracted wires) | 7de67aa, base-3 split |
+| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples (two of them reach the west edge of the split stage's region; see Open items), `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | 7de67aa, base-3 split, sign-off run of r10 |
+| Slew | 0.32 ns | sign-off `electrical` passes in both modes at every corner: worst 305.8 ps at SS (`u_line_packer.g_queue[15].u_entry_gate.u_icg_clone0/SE`), 302.1 ps at FF; before the split 38 pins over at FF, worst 353 ps, all on `net9183` | 7de67aa, base-3 split, sign-off run of r10 |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
 
@@ -63,7 +65,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
-| `make cts route eco finish views` | clock tree, routing, timing ECO on the routed database (threshold-flavour swaps only, one corner a session), fill with the power grid's via-stack rework and GDS, and hand-off views, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
+| `make cts route eco split finish views` | clock tree, routing, timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit (new buffers, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
 | `make signoff` | every stage from a clean checkout to the views, then the sign-off command on the final database and the own final-layout checks with their bad cases |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
@@ -99,16 +101,16 @@ in its commit message.
 
 ## Open items
 
-- Slew: `net9183` (103 AO21 inputs in the bit packer, one BUFx10 driver)
-  breaks the 0.32 ns limit by up to 33 ps once routed. The driver has no
-  faster flavour left and the loads have the lowest input capacitance, so
-  the ECO's swaps cannot mend it; even a BUFx24 in the driver's place leaves
-  344.7 ps at FF in STA, since the far pins' slew is the wire's. A buffer
-  that splits the net needs a detailed route, and a detailed route after
-  inserting cells went over the whole die here (10% of its first pass in 5
-  minutes, then no progress line for 25 minutes at 25.7 GB). A slew margin
-  in the route stage's repair before detailed routing is the likely cure at
-  the next rebuild; it was not tried.
+- The split stage routes its nets with every other net held as special
+  wires. The router's own count in that view missed three corner-spacing
+  markers against held nets, which sign-off's `routing` found; the stage now
+  checks the region again in a session of its own and routes the other net
+  of each such marker in a new round (two rounds here). Four router-check
+  markers on `net9183_split2` alone, where its own M2 wire covers the flagged
+  gap, are counted and left; `routing` does not list them.
+- Sign-off's `drc` samples 113 of the die's 561 windows a draw, and the
+  main run's draw reached the split stage's region (302 to 319 um by 17.5
+  to 36 um) only at its west edge, in two windows that end at x = 302.5 um.
 - The ECO stage swaps threshold flavours only. Setup at SS ends at +5.0 ps,
   exactly the repair margin, and `clk_core` skew at FF at 29.8 ps against
   30: the latest leaf groups' drivers and the cells above them are SL
