@@ -196,6 +196,63 @@ Own checks on the final layout (``make -k signoff-checks``)
 
 The floorplan check passes, and every bad case fails its check as it must.
 
+Further DRC draws over the split stage's region
+-----------------------------------------------
+
+The windows that reach 302.0 to 319.3 um by 17.5 to 36.0 um lie in two
+columns (x 301.3 to 312.3 and 311.1 to 321.3 um) and three rows (y 9.2 to
+19.7, 18.5 to 29.2 and 28.0 to 38.8 um). Further draws (``signoff run
+signoff/fpe_encoder.toml --only drc --seed N -j 2``, each with its own
+``--out``) were run on the final layout until each of those six windows had
+been drawn at least once. All eight that ran to the end pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows of the region drawn (column, row)
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+   * - 31
+     - none (only the column west of it, x 291.6 to 302.5 um)
+     - PASS
+     - 56,751
+   * - 37
+     - west column rows 1, 2, 3; east column row 2
+     - PASS
+     - 55,803
+   * - 41
+     - west column row 2
+     - PASS
+     - 55,059
+   * - 43
+     - west column row 1
+     - PASS
+     - 56,155
+   * - 47
+     - west column rows 2, 3
+     - PASS
+     - 55,181
+   * - 53
+     - west column rows 2, 3; east column row 2
+     - PASS
+     - 54,700
+   * - 67
+     - east column rows 1, 2
+     - PASS
+     - 53,100
+   * - 83
+     - west column row 2; east column row 3
+     - PASS
+     - 56,378
+
+Five more draws (seeds 59, 61, 71, 73 and 79) were stopped before their
+verdict, to keep the machine from being oversubscribed: 59 and 61 had drawn
+only windows that other draws already covered, and 71, 73 and 79 were
+stopped once their window lists showed none that the others lacked. None of
+them had reported a result. How many windows the draws share outside the
+region was not counted.
+
 Checks of the split stage seen to fail
 --------------------------------------
 

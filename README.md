@@ -44,7 +44,7 @@ windows (below).
 | Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.89 mV (1.09%), VSS 7.66 mV (1.22%); sign-off `ir` passes (estimate: SRAMs typical-only, 3 mW each) | 7de67aa, base-3 split, sign-off run of r10 |
 | Power on the workload bench | no limit; recorded | 81.0 mW at SS, func: 60.0 mW in the SRAMs (estimate, typical-only model), 10.3 mW clock network, 2.0 mW leakage | 7de67aa, base-3 split, sign-off run of r10 |
 | Clock skew, port registers | 30 ps | clk_core 28.6 ps SS, 29.8 ps FF after the ECO's clock balance (42.0 and 36.3 ps before it); port registers within 9.6 ps SS, 17.1 ps FF of the mean; clk_reg 10.1 ps SS, 4.1 ps FF (own clock report, extracted wires) | 7de67aa, base-3 split |
-| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples (two of them reach the west edge of the split stage's region; see Open items), `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | 7de67aa, base-3 split, sign-off run of r10 |
+| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples (two of them reach the west edge of the split stage's region), and on eight more draws that cover all of that region (seeds 31 to 83; see Open items), `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | 7de67aa, base-3 split, sign-off run of r10 |
 | Slew | 0.32 ns | sign-off `electrical` passes in both modes at every corner: worst 305.8 ps at SS (`u_line_packer.g_queue[15].u_entry_gate.u_icg_clone0/SE`), 302.1 ps at FF; before the split 38 pins over at FF, worst 353 ps, all on `net9183` | 7de67aa, base-3 split, sign-off run of r10 |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
@@ -111,6 +111,9 @@ in its commit message.
 - Sign-off's `drc` samples 113 of the die's 561 windows a draw, and the
   main run's draw reached the split stage's region (302 to 319 um by 17.5
   to 36 um) only at its west edge, in two windows that end at x = 302.5 um.
+  Eight further draws (seeds 31 to 83), which together cover all six windows
+  of the region, pass as well; the rest of the die's windows was not checked
+  in full (`runs/r10_base3_split.rst`).
 - The ECO stage swaps threshold flavours only. Setup at SS ends at +5.0 ps,
   exactly the repair margin, and `clk_core` skew at FF at 29.8 ps against
   30: the latest leaf groups' drivers and the cells above them are SL
