@@ -82,6 +82,11 @@ Timing budgets at the pins
 The gaze port comes from the eye-tracker logic across the die, so its 470 ps
 outside the block leaves 443 ps inside, the least of any port.
 
+Hold inside the block is kept at 10 ps or more at SS and FF in the flow's own
+timing. Flat timing of the bridge can read hold inside a block a few
+picoseconds worse than the block alone, so this margin is left for the
+bridge's flat analysis.
+
 Hand-off views
 ==============
 
@@ -101,7 +106,7 @@ final database. They are build products and are not committed.
      - ``fpe_encoder.lef``
      - pins, obstructions per layer, reserved M7 tracks free
    * - Timing models
-     - ``fpe_encoder_ss.lib``, ``fpe_encoder_ff.lib``
+     - ``fpe_encoder_ss.lib``, ``fpe_encoder_tt.lib``, ``fpe_encoder_ff.lib``
      - func mode, from routed parasitics
    * - Netlist
      - ``fpe_encoder.v``
@@ -114,7 +119,7 @@ final database. They are build products and are not committed.
      - as the block was built and signed off
 
 Each timing model is written in a session of its own, with only its corner
-loaded, because with both loaded the fast model takes the slow clock-to-output
-delays and hides hold at the top. The clock ports have no driving cell in the
+loaded, because with several loaded the fast model takes the slow
+clock-to-output delays and hides hold at the top. The clock ports have no driving cell in the
 models, since one would be counted into every arc. The SRAMs have only a
 typical view, so the models' arcs through them are estimates.

@@ -49,14 +49,16 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
 	         wait $$! && test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_eco_report_*.log; exit 1; }; \
 	         cat $(FLOW_DIR)/reports/eco_timing.txt'
 
-# Net split where a pin still misses its slew limit: new buffers, and only
-# the changed nets routed again around the held wires of all others
+# Net split where a pin still misses its slew limit, and delay cells where
+# hold is under its margin: new cells, and only the changed nets routed again
+# around the held wires of all others
 $(FLOW_DIR)/7_split.odb: $(FLOW_DIR)/7_eco.odb FORCE
 	@STAGE_KEY="$(FLOW_ECO)" $(STAGE) $(FLOW_DIR)/7_split.hash $@ \
 	  $< $(FLOW_DIR)/7_eco.spef flow/split.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
-	  sh -c 'rm -f $(FLOW_DIR)/reports/split.txt $(FLOW_DIR)/7_split_extra.txt; \
-	         for step in find edit; do SPLIT_STEP=$$step $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_$$step.log 2>&1 || \
-	           { tail -20 $(FLOW_DIR)/7_split_$$step.log; exit 1; }; done; \
+	  sh -c 'rm -f $(FLOW_DIR)/reports/split.txt $(FLOW_DIR)/7_split_extra.txt $(FLOW_DIR)/7_split_hold_*.txt $(FLOW_DIR)/reports/split_check_*.rpt; \
+	         for step in find hold_ss hold_ff edit; do \
+	           SPLIT_STEP=$${step%_*} SPLIT_CORNER=$${step#hold_} $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_$$step.log 2>&1 || \
+	             { tail -20 $(FLOW_DIR)/7_split_$$step.log; exit 1; }; done; \
 	         for round in 1 2 3 4; do \
 	           SPLIT_STEP=route SPLIT_ROUND=$$round $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_route_$$round.log 2>&1 || \
 	             { tail -20 $(FLOW_DIR)/7_split_route_$$round.log; exit 1; }; \
@@ -80,7 +82,7 @@ $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/7_split.odb FORCE
 $(FLOW_DIR)/views/fpe_encoder.lef: $(FLOW_DIR)/8_final.gds FORCE
 	@$(STAGE) $(FLOW_DIR)/views.hash $@ \
 	  $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef flow/views.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
-	  sh -c 'for corner in ff ss; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/views_$$corner.log 2>&1 || \
+	  sh -c 'for corner in ff tt ss; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/views_$$corner.log 2>&1 || \
 	         { tail -20 $(FLOW_DIR)/views_$$corner.log; exit 1; }; done'
 
 # Checks
@@ -94,7 +96,7 @@ clock-report:
 	@CHECK_DB=$(CHECK_DB) STAGE_KEY=$(CHECK_STAGE) $(STAGE) $(BACKFLOW_DIR)/clock_report_$(CHECK_STAGE).hash $(BACKFLOW_DIR)/clock_report_$(CHECK_STAGE).log \
 	  $(CHECK_DB) scripts/clock_report.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
 	  sh -c 'mkdir -p $(BACKFLOW_DIR); $(OPENROAD) scripts/clock_report.tcl > $(BACKFLOW_DIR)/clock_report_$(CHECK_STAGE).log 2>&1; \
-	         status=$$?; grep -E "^(PASS|FAIL|insertion)" $(BACKFLOW_DIR)/clock_report_$(CHECK_STAGE).log; exit $$status'
+	         status=$$?; grep -E "^(PASS|FAIL|insertion|sram_lead)" $(BACKFLOW_DIR)/clock_report_$(CHECK_STAGE).log; exit $$status'
 
 vt-share:
 	$(call require,$(CHECK_DB),$(subst final,finish,$(word 2,$(subst _, ,$(CHECK_STAGE)))))

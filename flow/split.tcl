@@ -28,9 +28,11 @@ source flow/common.tcl
 #
 # The stage runs as sessions, SPLIT_STEP naming each:
 #   find     SS and FF: the nets with a pin over its slew limit
-#   edit     the buffers placed at the centres of their load groups, on free
-#            sites without wires of other nets on M1, V1 or M2 above them;
-#            the changed nets' wires removed
+#   hold     SS alone, then FF alone: the endpoints under the hold margin
+#   edit     the buffers placed at the centres of their load groups, and
+#            delay cells ahead of the hold endpoints, on free sites without
+#            wires of other nets on M1, V1 or M2 above them; the changed
+#            nets' wires removed
 #   route    one round (SPLIT_ROUND): the changed nets routed around the
 #            held nets
 #   check    the router's check of the round's result, every net regular
@@ -46,6 +48,13 @@ set split_loads 26
 set split_buffer BUFx6f_ASAP7_75t_L
 # Nets with fewer loads are not split (a slew miss there is a driver matter)
 set split_min_loads 16
+# Hold margin that delay cells restore after the swaps. Flat timing of a
+# top that places a block reads hold inside it 4 to 6 ps worse than the block
+# alone, so the block keeps 10 ps.
+set split_hold_margin_ps 10.0
+set hold_cell BUFx2_ASAP7_75t_R
+# One cell's delay at FF with a single load, for the chain length
+set hold_cell_ps 8.0
 # Site search around a load group's centre (um)
 set search_dx 4.0
 set search_dy 3.0
@@ -525,61 +534,136 @@ proc route_round {changed new_cells patches round} {
 # The router's check over the changed nets' region, with every net regular:
 # the pairs of nets of each marker that holds a changed net and another net,
 # and the number of markers on a changed net alone
-proc region_markers {changed round} {
-  set block $::block
-  set x0 1e12
-  set y0 1e12
-  set x1 -1e12
-  set y1 -1e12
+# Boxes around the changed nets' wires, merged where they overlap
+proc changed_regions {changed} {
+  set margin [dbu $::check_margin]
+  set regions {}
   foreach name $changed {
-    foreach box [boxes_of [wire_shapes [[$block findNet $name] getWire]]] {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach box [boxes_of [wire_shapes $wire]] {
       lassign $box - bx0 by0 bx1 by1
       set x0 [expr {min($x0, $bx0)}]
       set y0 [expr {min($y0, $by0)}]
       set x1 [expr {max($x1, $bx1)}]
       set y1 [expr {max($y1, $by1)}]
     }
+    lappend regions [list - [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
   }
-  set margin [dbu $::check_margin]
-  set box [list [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
-  set report $::reports/split_check_$round.rpt
-  file delete $report
-  drt::check_drc -box $box -output_file $report -marker_name split_check_$round
-  if {![file exists $report]} {
-    error "split: the router's check wrote no report"
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach region $regions {
+      set joined 0
+      for {set i 0} {$i < [llength $result]} {incr i} {
+        set other [lindex $result $i]
+        if {[overlaps $region $other]} {
+          lassign $region - ax0 ay0 ax1 ay1
+          lassign $other - bx0 by0 bx1 by1
+          lset result $i [list - [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend result $region
+      }
+    }
+    set regions $result
   }
+  return [lsort -integer -index 1 [lsort -integer -index 2 $regions]]
+}
+
+# The router's check over the changed nets' regions, with every net regular:
+# the pairs of nets of each marker that holds a changed net and another net,
+# and the number of markers on a changed net alone
+proc region_markers {changed round} {
   set pairs {}
   set own 0
-  set count 0
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
+  set index 0
+  foreach region [changed_regions $changed] {
+    incr index
+    set box [lrange $region 1 end]
+    set report $::reports/split_check_${round}_$index.rpt
+    file delete $report
+    drt::check_drc -box $box -output_file $report -marker_name split_check_${round}_$index
+    if {![file exists $report]} {
+      error "split: the router's check wrote no report"
     }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    set nets {}
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend nets $name
+    set count 0
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+      set nets {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+      set mine 0
+      foreach name $nets {
+        if {[lsearch -exact $changed $name] >= 0} {
+          set mine 1
+        }
+      }
+      if {!$mine} continue
+      if {[llength [lsort -unique $nets]] > 1} {
+        lappend pairs [lsort -unique $nets]
+      } else {
+        incr own
       }
     }
-    set mine 0
-    foreach name $nets {
-      if {[lsearch -exact $changed $name] >= 0} {
-        set mine 1
-      }
-    }
-    if {!$mine} continue
-    if {[llength [lsort -unique $nets]] > 1} {
-      lappend pairs [lsort -unique $nets]
-    } else {
-      incr own
-    }
+    close $channel
+    note [format "route round %d: router check of %.1f %.1f %.1f %.1f um: %d markers" $round \
+      [microns [lindex $box 0]] [microns [lindex $box 1]] [microns [lindex $box 2]] [microns [lindex $box 3]] $count]
   }
-  close $channel
-  note [format "route round %d: router check of %.1f %.1f %.1f %.1f um: %d markers" $round \
-    [microns [lindex $box 0]] [microns [lindex $box 1]] [microns [lindex $box 2]] [microns [lindex $box 3]] $count]
+  if {!$index} {
+    error "split: no changed net has a wire to check"
+  }
   return [list $pairs $own]
+}
+
+# Endpoints under the hold margin with scan_en free, which covers the shift
+# paths too: {pin slack_ps}
+proc hold_endpoints {margin} {
+  set found {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max [expr {$margin - 0.001}] -sort_by_slack] {
+    set pin [[$end path] pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      error "split: hold endpoint [get_full_name $pin] is no instance pin"
+    }
+    lappend found [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [get_property $pin slack_min]]
+  }
+  return $found
+}
+
+# Hold endpoints of both corners' files: {{instance pin} worst_slack_ps}
+proc read_hold_endpoints {} {
+  set worst [dict create]
+  foreach corner {ss ff} {
+    set channel [open $::run_dir/7_split_hold_$corner.txt]
+    foreach line [split [read $channel] \n] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} continue
+      lassign $line inst mterm slack
+      set pin [list $inst $mterm]
+      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+      }
+    }
+    close $channel
+  }
+  return $worst
 }
 
 switch -- $step {
@@ -631,6 +715,28 @@ switch -- $step {
     }
     close $channel
     note "slew before the split: $pins pins over the limit"
+  }
+  hold {
+    # Hold needs the clock latency of one corner, so each corner has a
+    # session of its own
+    set corner $::env(SPLIT_CORNER)
+    set channel [open $run_dir/7_split_hold_$corner.txt w]
+    puts $channel "# endpoint, hold slack (ps) at $corner with scan_en free, under $split_hold_margin_ps ps"
+    if {$::env(FLOW_ECO) eq "0"} {
+      close $channel
+      note "FLOW_ECO=0: no delay cells at $corner"
+      exit
+    }
+    load_timing 7_eco.odb 7_eco.spef $corner
+    unset_case_analysis [get_ports scan_en]
+    set endpoints [hold_endpoints $split_hold_margin_ps]
+    foreach endpoint $endpoints {
+      puts $channel $endpoint
+      lassign $endpoint inst mterm slack
+      note [format "hold %s: %s/%s at %.1f ps" $corner $inst $mterm $slack]
+    }
+    close $channel
+    note "hold $corner: [llength $endpoints] endpoints under $split_hold_margin_ps ps"
   }
   edit {
     read_db $run_dir/7_eco.odb
@@ -685,15 +791,71 @@ switch -- $step {
       }
       lappend changed $name
     }
+    # Delay cells ahead of each hold endpoint, the chain's length from the
+    # worst corner's deficit
+    set hold_master [[ord::get_db] findMaster $hold_cell]
+    set hold_count 0
+    set hold_index 0
+    dict for {endpoint slack} [read_hold_endpoints] {
+      lassign $endpoint inst_name mterm
+      set pin $inst_name/$mterm
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $mterm] eq "NULL"} {
+        error "split: hold endpoint $pin is not in the database"
+      }
+      set iterm [$inst findITerm $mterm]
+      set net [$iterm getNet]
+      if {[lsearch -exact $changed [$net getName]] >= 0} {
+        error "split: hold endpoint $pin lies on a split net"
+      }
+      set cells [expr {max(1, int(ceil(($split_hold_margin_ps - $slack) / $hold_cell_ps)))}]
+      lassign [$iterm getAvgXY] ok px py
+      if {!$ok} {
+        error "split: hold endpoint $pin has no shape"
+      }
+      set source $net
+      set names {}
+      for {set link 0} {$link < $cells} {incr link} {
+        set site [find_site $hold_master $px $py $placed]
+        if {$site eq ""} {
+          error "split: no free site near [microns $px] [microns $py] um for $pin"
+        }
+        lassign $site x y orient
+        set inst [odb::dbInst_create $block $hold_master split_hold_${hold_index}_$link]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend placed [list - $x $y [expr {$x + [$hold_master getWidth]}] [expr {$y + [$hold_master getHeight]}]]
+        set link_net [odb::dbNet_create $block split_hold_${hold_index}_${link}_net]
+        [$inst findITerm A] connect $source
+        [$inst findITerm Y] connect $link_net
+        lappend changed [$link_net getName]
+        lappend names [format "%s at %.3f %.3f um" [$inst getName] [microns $x] [microns $y]]
+        set source $link_net
+        incr hold_count
+      }
+      $iterm disconnect
+      $iterm connect $source
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      if {[lsearch -exact $changed [$net getName]] < 0} {
+        lappend changed [$net getName]
+      }
+      note [format "hold: %s at %.1f ps gets %d delay cells (%s)" $pin $slack $cells [join $names ", "]]
+      incr hold_index
+    }
+
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
     global_connect
     set channel [open $run_dir/7_split_changed.txt w]
     foreach name $changed {
-      puts $channel $name
+      puts $channel [list $name]
     }
     close $channel
-    note "edit: $count buffers, [llength $changed] nets to route"
+    note "edit: $count buffers, $hold_count delay cells, [llength $changed] nets to route"
     write_db $run_dir/7_split_edit.odb
   }
   route {
@@ -705,7 +867,12 @@ switch -- $step {
     set changed [read_changed_nets]
     if {[file exists $run_dir/7_split_extra.txt]} {
       set channel [open $run_dir/7_split_extra.txt]
-      foreach name [regexp -all -inline {\S+} [read $channel]] {
+      foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} continue
+        set name [lindex $line 0]
+        if {[$block findNet $name] eq "NULL"} {
+          error "split: $name of the router's check is no net"
+        }
         if {[lsearch -exact $changed $name] < 0} {
           lappend changed $name
         }
@@ -714,7 +881,7 @@ switch -- $step {
     }
     set channel [open $run_dir/7_split_routed.txt w]
     foreach name $changed {
-      puts $channel $name
+      puts $channel [list $name]
     }
     close $channel
     if {![llength $changed]} {
@@ -773,7 +940,7 @@ switch -- $step {
     foreach pair $pairs {
       foreach name $pair {
         if {[lsearch -exact $changed $name] < 0} {
-          puts $channel $name
+          puts $channel [list $name]
         }
       }
     }
@@ -810,6 +977,11 @@ switch -- $step {
     set line [format "after the split %s: setup %7.1f ps, hold %6.1f ps (scan_en 0: %6.1f), slew violations %d, cap violations %d" \
       $corner $setup $hold $hold_func [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     note $line
+    set under [hold_endpoints $split_hold_margin_ps]
+    note "after the split $corner: [llength $under] endpoints under the hold margin of $split_hold_margin_ps ps"
+    foreach endpoint $under {
+      note [format "  %s %s/%s: hold %.1f ps" $corner {*}$endpoint]
+    }
     set changed [read_changed_nets 7_split_routed.txt]
     foreach name $changed {
       set worst 0

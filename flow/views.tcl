@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # One corner a session: with both loaded, the fast model takes the slow
 # clock-to-output and hides hold at the top.
 source $platform_dir/liberty_suppressions.tcl
-set kit_corner [dict get {ss SS ff FF} $corner]
+set kit_corner [dict get {ss SS tt TT ff FF} $corner]
 foreach vt {RVT LVT SLVT} {
   foreach lib [cell_libs $vt $kit_corner] {
     read_liberty $lib

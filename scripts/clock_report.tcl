@@ -1,4 +1,5 @@
-# Skew, insertion delay and port-register spread of each clock at SS and FF; exits 1 on any FAIL
+# Skew, insertion delay and port-register spread of each clock at SS and FF,
+# and the SRAMs' clock lead; exits 1 on any FAIL
 source flow/common.tcl
 
 set limit_ps 30.0
@@ -86,6 +87,66 @@ foreach clock [all_clocks] {
       [format "%.1f ps (limit %.0f ps)" [expr {$latest - $earliest}] $limit_ps]
     result [expr {$worst_port <= $limit_ps}] "port_registers $clock_name $corner" \
       [format "%d registers, worst %.1f ps from the mean at %s (limit %.0f ps)" $port_count $worst_port $worst_port_pin $limit_ps]
+  }
+}
+
+# SRAM clock pins against the registers that feed them or take their read
+# data. The plan clocks them about 60 ps ahead; the lead is reported, not
+# judged, since timing and hold are judged by sign-off.
+proc sram_registers {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "clk"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $pin
+    } else {
+      lappend inputs $pin
+    }
+  }
+  set names {}
+  foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                       [get_fanout -from $outputs -endpoints_only -only_cells]] {
+    set db_inst [sta::sta_to_db_inst $cell]
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+      lappend names [get_full_name $pin]
+    }
+  }
+  return $names
+}
+
+lassign [::clock_arrival::measure clk_core] name pins means
+set latency_of [dict create]
+dict for {pin corners} $pins {
+  dict set latency_of [get_full_name $pin] $corners
+}
+sta::worst_slack_cmd max
+foreach inst [sram_instances] {
+  set clock_pin [sta::find_pin [[$inst findITerm clk] getName]]
+  set found [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+  if {![dict exists $found clk_core]} {
+    result 0 "sram [$inst getName]" "clk_core does not reach its clock pin"
+    continue
+  }
+  set registers [sram_registers $inst]
+  foreach corner {ss ff} {
+    set sum 0.0
+    set count 0
+    foreach name $registers {
+      if {[dict exists $latency_of $name $corner]} {
+        set sum [expr {$sum + [dict get $latency_of $name $corner] * 1e12}]
+        incr count
+      }
+    }
+    if {!$count} {
+      result 0 "sram [$inst getName] $corner" "no clocked register feeds it or takes its data"
+      continue
+    }
+    set arrival [expr {[dict get $found clk_core $corner] * 1e12}]
+    puts [format "sram_lead %s %s: %.1f ps (clock pin %.1f ps, mean of %d registers %.1f ps)" \
+      [$inst getName] $corner [expr {$sum / $count - $arrival}] $arrival $count [expr {$sum / $count}]]
   }
 }
 
