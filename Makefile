@@ -15,6 +15,7 @@ help:
 	@echo "make test           model checks, sign-off function checks, flow to placement, floorplan check"
 	@echo "make bench          top-level bench runs on the RTL (RUNS='workload ...' for some)"
 	@echo "make unit           unit testbenches of the front end, back end and control units"
+	@echo "make survivors      outputs of the surviving sign-off mutants and a control mutant against the RTL"
 	@echo "make place          synthesis, floorplan, power grid, scan and placement (FLOW_RUN=base)"
 
 # Reference model
@@ -33,6 +34,11 @@ cases-check:
 # Simulation
 bench:
 	tests/bench/run_bench.sh $(RUNS)
+
+# The surviving mutants must show the ports what the RTL shows, and the control must not
+.PHONY: survivors
+survivors:
+	tests/survivors/compare.py
 
 unit: unit-front unit-back unit-control
 
