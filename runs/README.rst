@@ -139,6 +139,17 @@ it.
      - 0 router markers; sign-off drc and routing pass (drc on sampled windows, see record)
      - not measured
      - r10_base3_split.rst
+   * - base-3 hold
+     - aa84821 (RTL of 1771487, base-3 ECO)
+     - split stage with 8 delay cells for a 10 ps hold margin (31 nets routed around held wires, four rounds), final GDS, views; SIGNOFF PASS
+     - 55,675
+     - +5.0
+     - 0
+     - +10.6
+     - 0 (changed nets only)
+     - 0 router markers on the changed nets; sign-off drc and routing pass (drc on sampled windows, see record)
+     - not measured
+     - r11_base3_hold.rst
 
 RTL freeze
 ----------
@@ -155,7 +166,9 @@ Run base-3 route is the first to finish detailed routing (0 router markers)
 and reach a GDS. Run base-3 ECO takes its routed database through the ECO
 stage of threshold swaps and the grid stack rework; sign-off on it ends
 SIGNOFF OPEN with only slew open (r09). Run base-3 split splits that net on
-the routed database, and sign-off on its layout ends SIGNOFF PASS (r10). ``base_place.png`` is the placed layout of base-2, drawn by
+the routed database, and sign-off on its layout ends SIGNOFF PASS (r10). Run
+base-3 hold adds delay cells where hold was under 10 ps, and sign-off on its
+layout ends SIGNOFF PASS with hold at +10.6 ps or more (r11). ``base_place.png`` is the placed layout of base-2, drawn by
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
 

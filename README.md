@@ -11,13 +11,14 @@ hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 ![Routed layout, run base-3 route](runs/base_route.png)
 
 The design is **signed off**: the whole sign-off run on the layout of run
-base-3 split (commit 7de67aa) ends SIGNOFF PASS, with 29 checks passed and
+base-3 hold (commit aa84821) ends SIGNOFF PASS, with 29 checks passed and
 frozen, antenna, rebuilt, levels and faults not applicable (see
-`runs/r10_base3_split.rst`). The RTL is frozen, and the flow takes it through
+`runs/r11_base3_hold.rst`). The RTL is frozen, and the flow takes it through
 the clock tree, detailed routing (run base-3 route, 0 router markers), an ECO
 stage of threshold-flavour swaps on the routed database, a split stage that
-shares the one net left over its slew limit among four new buffers and
-routes only the changed nets again, and on to a GDS and the hand-off views.
+shares the one net left over its slew limit among four new buffers, puts a
+delay cell ahead of each endpoint with less than 10 ps of hold and routes
+only the changed nets again, and on to a GDS and the hand-off views.
 Figures that rest on the SRAMs' typical-only timing view, power and IR drop
 are estimates, and the sign-off command's DRC judges a sample of the die's
 windows (below).
@@ -26,9 +27,9 @@ windows (below).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | sign-off `slack` passes in func and shift at SS, TT and FF: worst +5.0 ps (func SS), +170.8 ps (func TT), +245.2 ps (func FF); before the ECO -36.8 ps at SS | 7de67aa, base-3 split, sign-off run of r10 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | sign-off `slack` passes in both modes at every corner: worst +2.0 ps (FF), +5.2 ps (TT), +9.0 ps (SS), all on `gaze_y[2]`; before the ECO -3.9 ps at SS | 7de67aa, base-3 split, sign-off run of r10 |
-| `clk_reg`, scan shift | 8 ns, 5 ns | sign-off `slack` passes in shift mode: setup +103.1 ps at SS, hold as in func | 7de67aa, base-3 split, sign-off run of r10 |
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | sign-off `slack` passes in func and shift at SS, TT and FF: worst +5.0 ps (func SS), +171.1 ps (func TT), +245.5 ps (func FF); before the ECO -36.8 ps at SS | aa84821, base-3 hold, sign-off run of r11 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | sign-off `slack` passes in both modes at every corner: worst +10.6 ps (FF, a scan input), +17.9 ps (TT), +15.1 ps (SS); +2.0 ps at FF before the delay cells (r10) | aa84821, base-3 hold, sign-off run of r11 |
+| `clk_reg`, scan shift | 8 ns, 5 ns | sign-off `slack` passes in shift mode: setup +103.1 ps at SS, hold as in func | aa84821, base-3 hold, sign-off run of r11 |
 | Port budgets (380, 425, 470 ps, 3.2 ns) | as the specification | in the SDC from the mean clock arrival; early sign-off `sdc` passes | 1771487, base-2 |
 | Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 08d486a, bench `workload` |
 | Input stalls, `input_stall_cycles` | 0 | 0 | 08d486a, bench `workload` |
@@ -37,17 +38,18 @@ windows (below).
 | Cells | about 48,000 | 55,675 at synthesis with `NUM_QUANTIZERS` = 2 (78,877 with 4) | 1771487, base-2 and base-1 |
 | Utilization at the first floorplan | 46% | 46.52% | 1771487, base-2 |
 | Outline | 2:1, long side east-west | core 317.952 x 159.030 um, die 321.408 x 162.270 um | 1771487, base-2 |
-| SLVT share | at most 28% of cells | 3.7% of 73,907 cells in the final database | 7de67aa, base-3 split |
+| SLVT share | at most 28% of cells | 3.7% of 73,915 cells in the final database | aa84821, base-3 hold |
 | Pins | pixel west, output east, register and gaze south, none north | floorplan check passes | 1771487, base-2 |
-| Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | in the final GDS no M7 shape lies within spacing of the 1,674 reserved tracks (`make m7-tracks`) | 7de67aa, base-3 split |
-| Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates; all 9 chains flush in the own shift simulation of the final netlist | 7de67aa, base-3 split |
-| Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.89 mV (1.09%), VSS 7.66 mV (1.22%); sign-off `ir` passes (estimate: SRAMs typical-only, 3 mW each) | 7de67aa, base-3 split, sign-off run of r10 |
-| Power on the workload bench | no limit; recorded | 81.0 mW at SS, func: 60.0 mW in the SRAMs (estimate, typical-only model), 10.3 mW clock network, 2.0 mW leakage | 7de67aa, base-3 split, sign-off run of r10 |
-| Clock skew, port registers | 30 ps | clk_core 28.6 ps SS, 29.8 ps FF after the ECO's clock balance (42.0 and 36.3 ps before it); port registers within 9.6 ps SS, 17.1 ps FF of the mean; clk_reg 10.1 ps SS, 4.1 ps FF (own clock report, extracted wires) | 7de67aa, base-3 split |
-| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples (two of them reach the west edge of the split stage's region), and on eight more draws that cover all of that region (seeds 31 to 83; see Open items), `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | 7de67aa, base-3 split, sign-off run of r10 |
-| Slew | 0.32 ns | sign-off `electrical` passes in both modes at every corner: worst 305.8 ps at SS (`u_line_packer.g_queue[15].u_entry_gate.u_icg_clone0/SE`), 302.1 ps at FF; before the split 38 pins over at FF, worst 353 ps, all on `net9183` | 7de67aa, base-3 split, sign-off run of r10 |
+| Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | in the final GDS no M7 shape lies within spacing of the 1,674 reserved tracks (`make m7-tracks`) | aa84821, base-3 hold |
+| Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates; all 9 chains flush in the own shift simulation of the final netlist | aa84821, base-3 hold |
+| Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.89 mV (1.09%), VSS 7.66 mV (1.22%); sign-off `ir` passes (estimate: SRAMs typical-only, 3 mW each) | aa84821, base-3 hold, sign-off run of r11 |
+| Power on the workload bench | no limit; recorded | 81.0 mW at SS, func: 60.0 mW in the SRAMs (estimate, typical-only model), 10.3 mW clock network, 2.0 mW leakage | 7de67aa, base-3 split, sign-off run of r10; 81.0 mW total in r11 |
+| Clock skew, port registers | 30 ps | clk_core 28.6 ps SS, 29.8 ps FF after the ECO's clock balance (42.0 and 36.3 ps before it); port registers within 9.6 ps SS, 17.1 ps FF of the mean; clk_reg 10.1 ps SS, 4.1 ps FF (own clock report, extracted wires) | aa84821, base-3 hold |
+| SRAM clock lead | about 60 ps ahead of their registers (plan) | not held: 42.6 to 102.2 ps at SS, -4.6 to 50.5 ps at FF on the final database (own clock report); the SRAM inputs' hold is met with hold cells | aa84821, base-3 hold |
+| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples, and on three more draws (seeds 37, 67 and 83) that together with it hold all twelve cells that the split stage added and 93% of the rerouted wires' shapes; `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | aa84821, base-3 hold, sign-off run of r11 |
+| Slew | 0.32 ns | sign-off `electrical` passes in both modes at every corner: worst 305.8 ps at SS (`u_line_packer.g_queue[15].u_entry_gate.u_icg_clone0/SE`), 302.1 ps at FF; before the split 38 pins over at FF, worst 353 ps, all on `net9183` | aa84821, base-3 hold, sign-off run of r11 |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | 08d486a |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; the four survivors change no output in 5.2 million core cycles (`make survivors`) | 08d486a; 54f64ca |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 `runs/README.rst` has every run and its record.
@@ -65,7 +67,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
-| `make cts route eco split finish views` | clock tree, routing, timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit (new buffers, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
+| `make cts route eco split finish views` | clock tree, routing, timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit and a delay cell ahead of each endpoint with less than 10 ps of hold (new cells, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
+| `make survivors` | the sign-off's four surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
 | `make signoff` | every stage from a clean checkout to the views, then the sign-off command on the final database and the own final-layout checks with their bad cases |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
@@ -104,16 +107,26 @@ in its commit message.
 - The split stage routes its nets with every other net held as special
   wires. The router's own count in that view missed three corner-spacing
   markers against held nets, which sign-off's `routing` found; the stage now
-  checks the region again in a session of its own and routes the other net
-  of each such marker in a new round (two rounds here). Four router-check
-  markers on `net9183_split2` alone, where its own M2 wire covers the flagged
-  gap, are counted and left; `routing` does not list them.
-- Sign-off's `drc` samples 113 of the die's 561 windows a draw, and the
-  main run's draw reached the split stage's region (302 to 319 um by 17.5
-  to 36 um) only at its west edge, in two windows that end at x = 302.5 um.
-  Eight further draws (seeds 31 to 83), which together cover all six windows
-  of the region, pass as well; the rest of the die's windows was not checked
-  in full (`runs/r10_base3_split.rst`).
+  checks the regions again in a session of its own and routes the other net
+  of each such marker in a new round. Run base-3 hold needed four rounds,
+  the most that the stage allows, and rerouted the clock leaf net of the gaze
+  port registers on the way. Nothing shows that the rounds always converge.
+  Four router-check markers on `net9183_split2` alone, where its own M2 wire
+  covers the flagged gap, are counted and left; `routing` does not list them.
+  The same check over the wider region of run base-3 hold finds 616 markers
+  that involve no changed net (47 between two untouched nets), which the
+  router did not report at the end of detailed routing and sign-off's
+  `routing` does not list. Where they come from was not found.
+- Sign-off's `drc` samples 113 of the die's 561 windows a draw. On the
+  layout of run base-3 hold, the main draw and three more (seeds 37, 67 and
+  83) pass and hold all twelve cells that the split stage added and 1,661
+  of the 1,783 shapes of its 31 rerouted nets. The rest of those shapes lie
+  on long input-buffer nets along the south edge. The rest of the die's
+  windows was not checked in full (`runs/r11_base3_hold.rst`).
+- Hold is kept at 10 ps or more in the flow's timing by delay cells after the
+  swaps, because flat timing of the bridge can read hold inside a block a
+  few picoseconds worse than the block alone. Sign-off reads +10.6 ps at FF.
+  The margin is the flow's own and is not a limit of the specification.
 - The ECO stage swaps threshold flavours only. Setup at SS ends at +5.0 ps,
   exactly the repair margin, and `clk_core` skew at FF at 29.8 ps against
   30: the latest leaf groups' drivers and the cells above them are SL
@@ -126,7 +139,10 @@ in its commit message.
 - Clock tree: the tree meets the 30 ps skew and port-register limits with
   placement estimates of its wires (run base-3 tree), and misses skew with
   extracted wires (42.0 ps) until the ECO's clock balance. SRAM clock pins lead
-  their registers by 14.9 to 68.9 ps against the planned 60 ps. Hold repair
+  their registers by 14.9 to 68.9 ps against the planned 60 ps at the tree
+  stage, and by 42.6 to 102.2 ps at SS and -4.6 to 50.5 ps at FF on the final
+  database, so the plan's lead is not held and hold cells cover the SRAM
+  inputs. Mending it would mean building the tree again. Hold repair
   after the tree adds 6,535 cells, and 7,228 of the 7,695 pins at the ends of
   the hold-cell chains are scan inputs (SI), so nearly all of them serve the
   shift paths. Which part of each shift path's hold (clock skew between
@@ -141,8 +157,14 @@ in its commit message.
   before the bit packer's merge, so a stage added ahead of the merge would not
   trip it. The bad cases cover a stage after the merge and a lag in the
   rate-control loop.
-- Four mutants survive the bench, and none changes what the ports show: the
-  compressor's frame-tag flop toggling between line takes (every reader samples
-  it an even number of cycles later), the row filter's valid left unreset for
-  the one cycle that the line store's own reset masks, and two clock-gate
-  enables that only open a bank more often. They stay listed here.
+- Four mutants survive the bench: the compressor's frame-tag flop toggling
+  between line takes (every reader samples it an even number of cycles
+  later), the row filter's valid left unreset for the one cycle that the
+  line store's own reset masks, and two clock-gate enables that only open a
+  bank more often. `make survivors` records every output on every clock edge
+  of the RTL and of each survivor over the twelve bench runs from three start
+  states and 100 random-harness seeds (5.2 million core cycles), and finds no
+  difference. A control mutant differs in 99 of 136 runs. Since no port
+  showed them in those runs, a bench test at the ports has nothing to
+  check, and the documents do not specify the internal behaviour that they
+  change. They stay listed here.
