@@ -8,7 +8,7 @@ BACKFLOW_DIR := build/backflow/$(FLOW_RUN)
 bad_cases = $(or $(sort $(wildcard tests/cases/backflow_bad/$(1)_*)),$(error no bad case for $(1) in tests/cases/backflow_bad))
 
 .PHONY: cts route eco split finish gds views clock-report vt-share scan-shift reset-xcheck \
-        clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad backflow-bad
+        clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad backflow-bad
 
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
@@ -166,6 +166,25 @@ reset-xcheck-bad:
 	  $(call expect_failure,$$case,$$bad/check.log); \
 	done
 
+# The split stage's check on the routed database with a short between a
+# changed net and another: round 1 must add the other net and ask for a new
+# round (exit 3), and the last round must stop the stage
+split-check-bad:
+	$(call require,$(FLOW_DIR)/7_split.odb,split)
+	@for case in $(call bad_cases,split_check); do \
+	  bad=$(BACKFLOW_DIR)/bad/$$(basename $$case .tcl); rm -rf $$bad; mkdir -p $$bad/reports; \
+	  BAD_IN=$(FLOW_DIR)/7_split.odb BAD_OUT=$$bad/7_split.odb $(OPENROAD) $$case > $$bad/break.log 2>&1 || { echo "$$case: could not build the bad database"; exit 1; }; \
+	  other=$$(sed -n "s/^short: split_hold_0_0_net gets \([^']*\)'s .*/\1/p" $$bad/break.log); \
+	  echo split_hold_0_0_net > $$bad/7_split_routed.txt; \
+	  RUN_DIR=$$bad SPLIT_STEP=check SPLIT_ROUND=1 $(OPENROAD) flow/split.tcl > $$bad/check_1.log 2>&1; status=$$?; \
+	  test $$status -eq 3 || { echo "$$case: round 1 ended with $$status, not 3"; exit 1; }; \
+	  grep -qxF -- "$$other" $$bad/7_split_extra.txt || { echo "$$case: $$other is not in the next round"; exit 1; }; \
+	  RUN_DIR=$$bad SPLIT_STEP=check SPLIT_ROUND=4 $(OPENROAD) flow/split.tcl > $$bad/check_4.log 2>&1 && \
+	    { echo "$$case: the last round passed"; exit 1; }; \
+	  $(call expect_failure,$$case,$$bad/check_4.log); \
+	  echo "$$(basename $$case): round 1 sent $$other into a new round"; \
+	done
+
 backflow-bad: clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad
 
 # Final layout checks
@@ -210,7 +229,7 @@ grid-stacks-bad:
 # their bad cases. Every part runs, and the target fails if any part failed.
 SIGNOFF_OUT ?= build/signoff/full
 FINAL_CHECKS = check-final-floorplan m7-tracks grid-stacks clock-report vt-share scan-shift reset-xcheck \
-               m7-tracks-bad grid-stacks-bad clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad
+               m7-tracks-bad grid-stacks-bad clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad
 
 signoff: views
 	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \

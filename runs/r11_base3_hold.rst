@@ -243,3 +243,30 @@ All three pass:
 Which shapes lie in which windows was worked out from the bounding box of
 each window's cut GDS on one metal layer and the changed nets' wire shapes in
 the final database. The rest of the die's windows was not checked in full.
+
+A committed bad case for the stage's check
+------------------------------------------
+
+``make split-check-bad`` (part of ``make signoff``'s own checks) replaces the
+wire of ``split_hold_0_0_net`` in a copy of the routed database by a copy of
+a neighbouring net's M2 segment and runs the stage's ``check`` step on it
+with that net as the only changed one. Round 1 must send the other net into
+a new round, and round 4 must stop the stage:
+
+.. code-block:: text
+
+   route round 1: router check of 177.5 11.3 181.8 13.3 um: 7 markers
+   route round 1: 7 router-check markers between a changed net and another, 0 on a changed net alone
+   split_check_short.tcl: Error: split.tcl, 1001 split: markers left after 4 rounds: {net9078 split_hold_0_0_net} ...
+   split_check_short.tcl: round 1 sent net9078 into a new round
+
+Two first tries at this case showed limits of the router's check. With the
+copied segment added as a special wire of the changed net, the check
+reported no marker at all, so it does not read special wires of signal nets.
+This fits the stage's reason for checking in a session of its own. And with
+``_04757_`` named as the changed net, the check in a box around that net did
+not report the corner-spacing marker between ``_04757_`` and ``_20982_``
+that the check over the large region of round 4 had listed. The router's
+check therefore depends on the box that it is given, and the 616 markers of
+the large region are not a count of real errors. Neither was investigated
+further.

@@ -116,7 +116,11 @@ in its commit message.
   The same check over the wider region of run base-3 hold finds 616 markers
   that involve no changed net (47 between two untouched nets), which the
   router did not report at the end of detailed routing and sign-off's
-  `routing` does not list. Where they come from was not found.
+  `routing` does not list. The same check in a box around one of those nets
+  did not report its marker, so the check depends on the box that it is
+  given, and it does not read special wires of signal nets. Where the
+  markers come from was not found. `make split-check-bad` shows the check
+  sending a shorted neighbour into a new round and stopping at the last.
 - Sign-off's `drc` samples 113 of the die's 561 windows a draw. On the
   layout of run base-3 hold, the main draw and three more (seeds 37, 67 and
   83) pass and hold all twelve cells that the split stage added and 1,661
