@@ -16,6 +16,7 @@ help:
 	@echo "make bench          top-level bench runs on the RTL (RUNS='workload ...' for some)"
 	@echo "make unit           unit testbenches of the front end, back end and control units"
 	@echo "make survivors      outputs of the surviving sign-off mutants and a control mutant against the RTL"
+	@echo "make latency-check  block latency on the bench runs with a checker bound in, and broken copies it must catch"
 	@echo "make place          synthesis, floorplan, power grid, scan and placement (FLOW_RUN=base)"
 
 # Reference model
@@ -29,7 +30,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check
 	python3 model/gen_cases.py $(NUM_QUANTIZERS) build/cases-check > /dev/null
-	diff -r -x floorplan_bad -x backflow_bad -x assertion_bad tests/cases build/cases-check
+	diff -r -x floorplan_bad -x backflow_bad -x assertion_bad -x latency_bad tests/cases build/cases-check
 
 # Simulation
 bench:
@@ -62,8 +63,13 @@ signoff-early: place
 assertion-bad:
 	scripts/assertion_bad.sh
 
+# Every block's latency from its last read address to the port, and broken copies
+.PHONY: latency-check
+latency-check:
+	tests/latency/run.sh
+
 # The command that .ci/run calls
-test: model-check cases-check assertion-bad signoff-function place check-floorplan check-floorplan-bad signoff-early
+test: model-check cases-check assertion-bad latency-check signoff-function place check-floorplan check-floorplan-bad signoff-early
 
 include flow/flow.mk
 include flow/backend.mk
