@@ -33,7 +33,7 @@ windows (below).
 | Port budgets (380, 425, 470 ps, 3.2 ns) | as the specification | in the SDC from the mean clock arrival; early sign-off `sdc` passes | 1771487, base-2 |
 | Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 08d486a, bench `workload` |
 | Input stalls, `input_stall_cycles` | 0 | 0 | 08d486a, bench `workload` |
-| Latency from a block's last read address to its last word | at most 11 cycles | held by an RTL assertion in every bench run | 1771487, bench |
+| Latency from a block's last read address to its last word | at most 11 cycles | worst 11 cycles over the twelve bench runs, measured by a checker bound into the RTL from each block's real last read address to its word on `enc_data` (`make latency-check`); an RTL assertion holds in every bench run too | RTL of 1771487, checker of d88ab47 |
 | Rate-control loop | at most 4 cycles | 1 cycle, held by an RTL assertion | 1771487, bench |
 | Cells | about 48,000 | 55,675 at synthesis with `NUM_QUANTIZERS` = 2 (78,877 with 4) | 1771487, base-2 and base-1 |
 | Utilization at the first floorplan | 46% | 46.52% | 1771487, base-2 |
@@ -63,7 +63,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test (about 16 minutes): model self-checks, committed cases against the generator, the latency and rate-loop assertions tripped by broken RTL copies (`make assertion-bad`), sign-off of lock, design, bench, coverage and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
+| `make test` | the CI test (about 16 minutes): model self-checks, committed cases against the generator, the latency and rate-loop assertions tripped by broken RTL copies (`make assertion-bad`), the latency checker on every bench run and its broken copies (`make latency-check`), sign-off of lock, design, bench, coverage and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
@@ -157,10 +157,15 @@ in its commit message.
   leaves about 18,700 markers; why so many was not found.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
-- The latency assertion takes a block's last read address to be five cycles
-  before the bit packer's merge, so a stage added ahead of the merge would not
-  trip it. The bad cases cover a stage after the merge and a lag in the
-  rate-control loop.
+- The RTL's latency assertion takes a block's last read address to be five
+  cycles before the bit packer's merge, so a stage added ahead of the merge
+  does not trip it (a register on the compressor's read data passes the
+  bench). `make latency-check`, in CI, binds an own checker into the RTL that
+  starts each block at the odd pack-buffer SRAM's read of its last word,
+  finds its last code bit by decoding `enc_data`, and catches that stage and
+  a stage after the merge. Blocks that meet output back-pressure are not
+  checked, as the specification's count assumes `enc_ready` high. It runs on
+  the RTL only, not on the netlist.
 - Four mutants survive the bench: the compressor's frame-tag flop toggling
   between line takes (every reader samples it an even number of cycles
   later), the row filter's valid left unreset for the one cycle that the
