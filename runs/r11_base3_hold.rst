@@ -270,3 +270,10 @@ that the check over the large region of round 4 had listed. The router's
 check therefore depends on the box that it is given, and the 616 markers of
 the large region are not a count of real errors. Neither was investigated
 further.
+
+CI
+--
+
+``.ci/run`` passed on fresh clones with an empty ``HOME``: of commit 54f64ca
+in 1,317 s, and of commit a45924c (with ``make latency-check`` added to
+``make test``) in 2,320 s, of which placement took 23 minutes.
