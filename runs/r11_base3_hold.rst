@@ -277,3 +277,13 @@ CI
 ``.ci/run`` passed on fresh clones with an empty ``HOME``: of commit 54f64ca
 in 1,317 s, and of commit a45924c (with ``make latency-check`` added to
 ``make test``) in 2,320 s, of which placement took 23 minutes.
+
+Release bars
+------------
+
+``signoff run signoff/fpe_encoder.toml --release`` on the same layout, with
+the pending list empty, ends the same way:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpe_encoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

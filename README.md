@@ -12,8 +12,8 @@ hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 
 The design is **signed off**: the whole sign-off run on the layout of run
 base-3 hold (commit aa84821) ends SIGNOFF PASS, with 29 checks passed and
-frozen, antenna, rebuilt, levels and faults not applicable (see
-`runs/r11_base3_hold.rst`). The RTL is frozen, and the flow takes it through
+frozen, antenna, rebuilt, levels and faults not applicable, and so does a
+run with the release bars (see `runs/r11_base3_hold.rst`). The RTL is frozen, and the flow takes it through
 the clock tree, detailed routing (run base-3 route, 0 router markers), an ECO
 stage of threshold-flavour swaps on the routed database, a split stage that
 shares the one net left over its slew limit among four new buffers, puts a
