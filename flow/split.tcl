@@ -28,14 +28,8 @@ source flow/common.tcl
 #
 # The stage runs as sessions, SPLIT_STEP naming each:
 #   find     SS and FF: the nets with a pin over its slew limit
-#   lead     SS alone: the SRAM clock feeds. Each SRAM clock pin gets a
-#            driver of its own beside it, and delay cells ahead of that,
-#            as many as bring its lead over its registers nearest the
-#            planned 60 ps; then FF alone: the lead that the plan gives
-#            there, and the hold at the SRAM inputs that follows
 #   hold     SS alone, then FF alone: the endpoints under the hold margin
-#   edit     the SRAM clock feeds of the lead plan, the buffers placed at
-#            the centres of their load groups, and
+#   edit     the buffers placed at the centres of their load groups, and
 #            delay cells ahead of the hold endpoints, on free sites without
 #            wires of other nets on M1, V1 or M2 above them; the changed
 #            nets' wires removed
@@ -61,17 +55,6 @@ set split_hold_margin_ps 10.0
 set hold_cell BUFx2_ASAP7_75t_R
 # One cell's delay at FF with a single load, for the chain length
 set hold_cell_ps 8.0
-# SRAM clock feeds. The tree stage hangs each SRAM on the register tree
-# through a buffer at the tree net's sink nearest it, so a wire of 45 to 85 um
-# runs from that buffer to the SRAM clock pin at the north end of the
-# channel. With the pin's 25 fF at its far end, that wire's delay does not
-# scale with the corner, and the leads came out at 42.6 to 102.2 ps at SS
-# and -4.6 to 50.5 ps at FF. A driver at the pin takes the pin's load off the
-# wire; delay cells ahead of it set the lead at SS.
-set sram_lead_ps 60.0
-set lead_driver BUFx4_ASAP7_75t_L
-set lead_delay_cell BUFx3_ASAP7_75t_L
-set lead_max_delay_cells 4
 # Site search around a load group's centre (um)
 set search_dx 4.0
 set search_dy 3.0
@@ -299,7 +282,7 @@ proc window_wire_boxes {window} {
 # The nearest free site for a cell of the master near x y: inside a row,
 # clear of every cell and blockage, and with no other net's wire on the
 # clear layers over the cell
-proc find_site {master cx cy placed {soft_ok 0}} {
+proc find_site {master cx cy placed} {
   set width [$master getWidth]
   set height [$master getHeight]
   set dx [dbu $::search_dx]
@@ -316,8 +299,6 @@ proc find_site {master cx cy placed {soft_ok 0}} {
     lappend cells $box
   }
   foreach blockage [$::block getBlockages] {
-    # A soft blockage only steers global placement away from a channel
-    if {$soft_ok && [$blockage isSoft]} continue
     set box [$blockage getBBox]
     lappend cells [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -685,268 +666,6 @@ proc read_hold_endpoints {} {
   return $worst
 }
 
-
-# SRAM clock feeds ----------------------------------------------------------
-
-# Clock pins of the registers that feed an SRAM or take its read data
-proc sram_registers {inst} {
-  set inputs {}
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "clk"} continue
-    set pin [sta::find_pin [$iterm getName]]
-    if {[$iterm isOutputSignal]} {
-      lappend outputs $pin
-    } else {
-      lappend inputs $pin
-    }
-  }
-  set pins {}
-  foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
-                       [get_fanout -from $outputs -endpoints_only -only_cells]] {
-    set db_inst [sta::sta_to_db_inst $cell]
-    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
-    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Input pins of an SRAM, its clock left out
-proc sram_inputs {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "clk"} continue
-    if {[$iterm isInputSignal]} {
-      lappend pins [sta::find_pin [$iterm getName]]
-    }
-  }
-  return $pins
-}
-
-# Rising clock arrival at a pin in this session's one corner (ps)
-proc clock_rise_ps {pin} {
-  sta::worst_slack_cmd max
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $found clk_core]} {
-    error "split: clk_core does not reach [get_full_name $pin]"
-  }
-  set corners [dict get $found clk_core]
-  if {[dict size $corners] != 1} {
-    error "split: [dict size $corners] corners in a session that should hold one"
-  }
-  return [expr {[lindex $corners 1] * 1e12}]
-}
-
-proc mean_clock_ps {pins} {
-  if {![llength $pins]} {
-    error "split: no register to average"
-  }
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_rise_ps $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# The feed of a lead plan's cells into an SRAM clock pin: the old net drives
-# the first cell, each cell the next, and the last (the driver) the pin.
-# Returns the new nets' names.
-proc build_feed {inst cells} {
-  set block [ord::get_db_block]
-  set iterm [$inst findITerm clk]
-  set source [$iterm getNet]
-  set nets {}
-  foreach cell $cells {
-    lassign $cell name master_name x y orient
-    set cell_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    $cell_inst setOrient $orient
-    $cell_inst setLocation $x $y
-    $cell_inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$cell_inst findITerm A] connect $source
-    [$cell_inst findITerm Y] connect $net
-    lappend nets [$net getName]
-    set source $net
-  }
-  $iterm disconnect
-  $iterm connect $source
-  return $nets
-}
-
-# Undo build_feed: the pin back on the old net, the cells and nets removed
-proc remove_feed {inst cells} {
-  set block [ord::get_db_block]
-  set first [$block findInst [lindex $cells 0 0]]
-  set old_net [[$first findITerm A] getNet]
-  set iterm [$inst findITerm clk]
-  $iterm disconnect
-  $iterm connect $old_net
-  foreach cell $cells {
-    set cell_inst [$block findInst [lindex $cell 0]]
-    set net [[$cell_inst findITerm Y] getNet]
-    odb::dbInst_destroy $cell_inst
-    odb::dbNet_destroy $net
-  }
-}
-
-
-# The extracted wires of an SRAM clock feed's old net are kept for the trials
-# of the lead step: a SPEF of those nets alone, with the SRAM clock pin's node
-# given to the first cell of the feed, which sits beside it. Coupling to other
-# nets is grounded, as read_spef does without -keep_capacitive_coupling. The
-# short new nets by the pin are left without wires.
-proc spef_read_nets {file names} {
-  set channel [open $file]
-  set header {}
-  set name_of [dict create]
-  set index_of [dict create]
-  set nets [dict create]
-  set section header
-  set current ""
-  while {[gets $channel line] >= 0} {
-    switch -- $section {
-      header {
-        if {$line eq "*NAME_MAP"} {
-          set section names
-        } else {
-          lappend header $line
-        }
-      }
-      names {
-        if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
-          dict set name_of $index $name
-          if {$name in $names} {
-            dict set index_of $name $index
-          }
-        } elseif {[string match "\*D_NET *" $line] || [string match "\*PORTS*" $line]} {
-          set section nets
-        }
-      }
-    }
-    if {$section ne "nets"} continue
-    if {$current eq ""} {
-      if {[regexp {^\*D_NET (\*\d+) } $line -> index]} {
-        dict for {name wanted} $index_of {
-          if {$wanted eq $index} {
-            set current $name
-            dict set nets $name [list $line]
-          }
-        }
-      }
-    } else {
-      dict lappend nets $current $line
-      if {$line eq "*END"} {
-        set current ""
-      }
-    }
-  }
-  close $channel
-  foreach name $names {
-    if {![dict exists $nets $name]} {
-      error "split: $name has no parasitics in $file"
-    }
-  }
-  return [list $header $name_of $index_of $nets]
-}
-
-# A copy of the SPEF with the old nets' SRAM pin node moved to each feed's
-# first cell (read_spef replaces every net's parasitics, so the copy is
-# whole): feeds is {net_name {cell_name master}}
-proc spef_write_feeds {source file spef feeds} {
-  lassign $spef header name_of index_of nets
-  set next 990000
-  set names {}
-  set replaced [dict create]
-  dict for {net_name cell} $feeds {
-    lassign $cell cell_name master
-    set net_index [dict get $index_of $net_name]
-    set cell_index *[incr next]
-    lappend names "$cell_index $cell_name"
-    set lines [dict get $nets $net_name]
-    set sram ""
-    set pins {}
-    foreach line $lines {
-      if {[regexp {^\*I (\*\d+):clk I \*D fakeram} $line -> sram]} break
-    }
-    if {$sram eq ""} {
-      error "split: no SRAM clock pin on $net_name in the SPEF"
-    }
-    foreach line $lines {
-      if {[regexp {^\*I (\*\d+:\S+) } $line -> pin]} {
-        lappend pins $pin
-      }
-    }
-    set body {}
-    set section ""
-    foreach line $lines {
-      if {[string index $line 0] eq "*"} {
-        set section $line
-        if {[string match "\*I $sram:clk *" $line]} {
-          set line "*I $cell_index:A I *D $master"
-        }
-        lappend body $line
-        continue
-      }
-      set fields [regexp -all -inline {\S+} $line]
-      if {$section eq "*CAP" && [llength $fields] == 4} {
-        lassign $fields number first second cap
-        set own [expr {[string match "$net_index:*" $first] || $first in $pins ? $first : $second}]
-        set line "$number $own $cap"
-      }
-      lappend body [string map [list "$sram:clk" "$cell_index:A"] $line]
-    }
-    dict set replaced $net_index [join $body \n]
-  }
-  set in [open $source]
-  set out [open $file w]
-  set skipping 0
-  set count 0
-  while {[gets $in line] >= 0} {
-    if {$skipping} {
-      if {$line eq "*END"} {
-        set skipping 0
-      }
-      continue
-    }
-    if {[string match "\*D_NET *" $line] && [regexp {^\*D_NET (\*\d+) } $line -> index] && [dict exists $replaced $index]} {
-      puts $out [dict get $replaced $index]
-      set skipping 1
-      incr count
-      continue
-    }
-    puts $out $line
-    if {$line eq "*NAME_MAP"} {
-      puts $out [join $names \n]
-    }
-  }
-  close $in
-  close $out
-  if {$count != [dict size $replaced]} {
-    error "split: $count of [dict size $replaced] nets replaced in the SPEF copy"
-  }
-}
-
-# The lead plan: {sram {{name master x y orient} ...}}, cells in feed order
-proc read_lead_plan {} {
-  set plan [dict create]
-  set channel [open $::run_dir/7_split_lead.txt]
-  foreach line [split [read $channel] \n] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    lassign $line sram name master x y orient
-    dict lappend plan $sram [list $name $master $x $y $orient]
-  }
-  close $channel
-  return $plan
-}
-
-# The chain of n delay cells and the driver, from the sites found for them
-proc feed_cells {sites n} {
-  return [concat [lrange [lindex $sites 1] 0 [expr {$n - 1}]] [list [lindex $sites 0]]]
-}
-
 switch -- $step {
   find {
     file delete $reports/split.txt
@@ -997,143 +716,6 @@ switch -- $step {
     close $channel
     note "slew before the split: $pins pins over the limit"
   }
-  lead {
-    set corner $::env(SPLIT_CORNER)
-    if {$::env(FLOW_ECO) eq "0"} {
-      if {$corner eq "ss"} {
-        set channel [open $run_dir/7_split_lead.txt w]
-        puts $channel "# FLOW_ECO=0: the SRAM clock feeds stay as they are"
-        close $channel
-      }
-      note "FLOW_ECO=0: no SRAM clock feed at $corner"
-      exit
-    }
-    # Leads and SRAM input hold from the extracted wires, one corner a
-    # session, scan_en free
-    load_timing 7_eco.odb 7_eco.spef $corner
-    unset_case_analysis [get_ports scan_en]
-    set srams [sram_instances]
-    set register_mean [dict create]
-    set old_nets [dict create]
-    foreach inst $srams {
-      dict set register_mean [$inst getName] [mean_clock_ps [sram_registers $inst]]
-      dict set old_nets [$inst getName] [[[$inst findITerm clk] getNet] getName]
-    }
-    proc leads {srams register_mean} {
-      set found [dict create]
-      foreach inst $srams {
-        set name [$inst getName]
-        set worst 1e30
-        foreach pin [sram_inputs $inst] {
-          set worst [expr {min($worst, [get_property $pin slack_min])}]
-        }
-        set clock_pin [sta::find_pin [[$inst findITerm clk] getName]]
-        dict set found $name [list [expr {[dict get $register_mean $name] - [clock_rise_ps $clock_pin]}] $worst]
-      }
-      return $found
-    }
-    set before [leads $srams $register_mean]
-    set spef [spef_read_nets $run_dir/7_eco.spef [dict values $old_nets]]
-    set fragment $run_dir/7_split_lead_$corner.spef
-    # One trial: the feeds built, their old nets' wires read again with the
-    # SRAM pin's node on the first cell, the leads measured, the feeds removed
-    proc trial {srams feeds old_nets spef fragment corner register_mean} {
-      set names {}
-      dict for {name cells} $feeds {
-        build_feed [[ord::get_db_block] findInst $name] $cells
-        dict set names [dict get $old_nets $name] [lrange [lindex $cells 0] 0 1]
-      }
-      spef_write_feeds $::run_dir/7_eco.spef $fragment $spef $names
-      read_spef -corner $corner $fragment
-      set found [leads $srams $register_mean]
-      dict for {name cells} $feeds {
-        remove_feed [[ord::get_db_block] findInst $name] $cells
-      }
-      return $found
-    }
-    if {$corner eq "ss"} {
-      # Sites nearest each clock pin: the driver's first, then the delay
-      # cells'; the channel's soft blockage does not apply to them
-      set driver_master [[ord::get_db] findMaster $lead_driver]
-      set delay_master [[ord::get_db] findMaster $lead_delay_cell]
-      set placed {}
-      set sites [dict create]
-      foreach inst $srams {
-        set name [$inst getName]
-        lassign [[$inst findITerm clk] getAvgXY] ok px py
-        if {!$ok} {
-          error "split: the clock pin of $name has no shape"
-        }
-        set prefix split_lead_[string map {. _ \\ {} \[ _ \] _} $name]
-        set site [find_site $driver_master $px $py $placed 1]
-        if {$site eq ""} {
-          error "split: no free site near the clock pin of $name"
-        }
-        lassign $site x y orient
-        lappend placed [list - $x $y [expr {$x + [$driver_master getWidth]}] [expr {$y + [$driver_master getHeight]}]]
-        set driver [list ${prefix}_driver $lead_driver $x $y $orient]
-        set delays {}
-        for {set i 0} {$i < $lead_max_delay_cells} {incr i} {
-          set site [find_site $delay_master $px $py $placed 1]
-          if {$site eq ""} {
-            error "split: no free site near the clock pin of $name for delay cell $i"
-          }
-          lassign $site x y orient
-          lappend placed [list - $x $y [expr {$x + [$delay_master getWidth]}] [expr {$y + [$delay_master getHeight]}]]
-          lappend delays [list ${prefix}_delay$i $lead_delay_cell $x $y $orient]
-        }
-        dict set sites $name [list $driver $delays]
-      }
-      set predicted [dict create]
-      for {set n 0} {$n <= $lead_max_delay_cells} {incr n} {
-        set feeds [dict create]
-        foreach inst $srams {
-          dict set feeds [$inst getName] [feed_cells [dict get $sites [$inst getName]] $n]
-        }
-        dict for {name result} [trial $srams $feeds $old_nets $spef $fragment $corner $register_mean] {
-          dict set predicted $name $n [lindex $result 0]
-        }
-      }
-      set channel [open $run_dir/7_split_lead.txt w]
-      puts $channel "# SRAM, cell, master, x, y (dbu), orientation: each SRAM's clock feed in order, the driver last"
-      foreach inst $srams {
-        set name [$inst getName]
-        set best 0
-        dict for {n lead} [dict get $predicted $name] {
-          if {abs($lead - $sram_lead_ps) < abs([dict get $predicted $name $best] - $sram_lead_ps)} {
-            set best $n
-          }
-        }
-        foreach cell [feed_cells [dict get $sites $name] $best] {
-          puts $channel [concat [list $name] $cell]
-        }
-        set tried {}
-        dict for {n lead} [dict get $predicted $name] {
-          lappend tried [format "%d: %.1f" $n $lead]
-        }
-        note [format "lead ss: %s, driver and delay cells: %s ps; %d delay cells chosen" $name [join $tried ", "] $best]
-      }
-      close $channel
-    }
-    # The plan's lead and SRAM input hold at this corner; a hold under the
-    # margin stops the stage
-    set plan [read_lead_plan]
-    set after [trial $srams $plan $old_nets $spef $fragment $corner $register_mean]
-    set short {}
-    foreach inst $srams {
-      set name [$inst getName]
-      lassign [dict get $before $name] lead_before hold_before
-      lassign [dict get $after $name] lead_after hold_after
-      note [format "lead %s: %s from %.1f to %.1f ps with %d cells; SRAM input hold from %.1f to %.1f ps" $corner $name \
-        $lead_before $lead_after [expr {[dict exists $plan $name] ? [llength [dict get $plan $name]] : 0}] $hold_before $hold_after]
-      if {$hold_after < $split_hold_margin_ps} {
-        lappend short $name
-      }
-    }
-    if {[llength $short]} {
-      error "split: the SRAM clock feeds leave hold under $split_hold_margin_ps ps at $corner at the inputs of $short"
-    }
-  }
   hold {
     # Hold needs the clock latency of one corner, so each corner has a
     # session of its own
@@ -1163,27 +745,6 @@ switch -- $step {
     set changed {}
     set placed {}
     set count 0
-    # SRAM clock feeds of the lead plan
-    set lead_count 0
-    dict for {name cells} [read_lead_plan] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        error "split: $name of the lead plan is not in the database"
-      }
-      set old_net [[$inst findITerm clk] getNet]
-      lappend changed {*}[build_feed $inst $cells]
-      set wire [$old_net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend changed [$old_net getName]
-      foreach cell $cells {
-        set box [[$block findInst [lindex $cell 0]] getBBox]
-        lappend placed [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        incr lead_count
-      }
-      note "lead: $name fed through [join [lmap cell $cells {lindex $cell 0}] {, }]"
-    }
     foreach name [read_split_nets] {
       set net [$block findNet $name]
       set loads {}
@@ -1294,7 +855,7 @@ switch -- $step {
       puts $channel [list $name]
     }
     close $channel
-    note "edit: $lead_count SRAM clock feed cells, $count buffers, $hold_count delay cells, [llength $changed] nets to route"
+    note "edit: $count buffers, $hold_count delay cells, [llength $changed] nets to route"
     write_db $run_dir/7_split_edit.odb
   }
   route {
@@ -1420,15 +981,6 @@ switch -- $step {
     note "after the split $corner: [llength $under] endpoints under the hold margin of $split_hold_margin_ps ps"
     foreach endpoint $under {
       note [format "  %s %s/%s: hold %.1f ps" $corner {*}$endpoint]
-    }
-    foreach inst [sram_instances] {
-      set clock_pin [sta::find_pin [[$inst findITerm clk] getName]]
-      set worst 1e30
-      foreach pin [sram_inputs $inst] {
-        set worst [expr {min($worst, [get_property $pin slack_min])}]
-      }
-      note [format "after the split %s: %s lead %.1f ps, SRAM input hold %.1f ps (scan_en free)" $corner [$inst getName] \
-        [expr {[mean_clock_ps [sram_registers $inst]] - [clock_rise_ps $clock_pin]}] $worst]
     }
     set changed [read_changed_nets 7_split_routed.txt]
     foreach name $changed {
