@@ -7,10 +7,11 @@ CHECK_STAGE ?= 6_cts
 BACKFLOW_DIR := build/backflow/$(FLOW_RUN)
 bad_cases = $(or $(sort $(wildcard tests/cases/backflow_bad/$(1)_*)),$(error no bad case for $(1) in tests/cases/backflow_bad))
 
-.PHONY: cts route eco split finish gds views clock-report vt-share scan-shift reset-xcheck \
+.PHONY: cts global-route route eco split finish gds views clock-report vt-share scan-shift reset-xcheck \
         clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad backflow-bad
 
 cts: $(FLOW_DIR)/6_cts.odb
+global-route: $(FLOW_DIR)/7_global_route.odb
 route: $(FLOW_DIR)/7_route.odb
 eco: $(FLOW_DIR)/7_eco.odb
 split: $(FLOW_DIR)/7_split.odb
@@ -29,7 +30,13 @@ $(FLOW_DIR)/6_cts.odb: FORCE
 	  $(FLOW_DIR)/5_place.odb flow/cts.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
 	  sh -c '$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/6_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/6_cts.log; exit 1; }'
 
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
+# Global route and one repair, then detailed route in a stage of its own
+$(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
+	@$(STAGE) $(FLOW_DIR)/7_global_route.hash $@ \
+	  $< flow/global_route.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  sh -c '$(OPENROAD) flow/global_route.tcl > $(FLOW_DIR)/7_global_route.log 2>&1 || { tail -20 $(FLOW_DIR)/7_global_route.log; exit 1; }'
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
 	@$(STAGE) $(FLOW_DIR)/7_route.hash $@ \
 	  $< flow/route.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
 	  sh -c '$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/7_route.log 2>&1 || { tail -20 $(FLOW_DIR)/7_route.log; exit 1; }'

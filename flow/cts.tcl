@@ -227,16 +227,25 @@ proc buffer_pin {iterm master_name name x y} {
   return $buffer
 }
 
-# SRAMs onto the register tree, about 60 ps ahead of their registers at SS.
-# Each SRAM gets a buffer of its own, fed from the tree net nearby whose
-# arrival comes closest to the target; up to five nets are tried and the best
-# lead is kept. The buffer sits at the net's sink nearest the SRAM and drives
-# the wire to the SRAM pin itself: placed at the pin, it hung up to 60 um of
-# wire on upper tree nets, and the subtrees below them came 20 ps late.
+# SRAMs onto the register tree, about 60 ps ahead of their registers at FF,
+# where the SRAM inputs' 50 ps hold is decided; at SS the lead is about
+# 100 ps, which the SRAM inputs' setup affords. Each SRAM gets two buffers:
+# a driver beside its clock pin, and a feed buffer at the sink of a tree net
+# nearest the SRAM, which drives the wire to the driver. The feed buffer
+# keeps the long wire off the upper tree nets (hung there, up to 60 um of it
+# made the subtrees below them 20 ps late); the driver takes the pin's load
+# off the wire, whose delay does not scale with the corner. With one buffer
+# and the lead set at SS, run base-3 ended with leads of 42.6 to 102.2 ps at
+# SS and -4.6 to 50.5 ps at FF. Up to five tree nets with a sink near it are
+# tried, and the best lead at FF is kept; delay buffers at the pin take off
+# what is left over 8 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_lead_ps 60.0
-set buffer_delay_ps 30.0
+set sram_lead_corner ff
+set buffer_delay_ps 40.0
+# Farthest sink of a tree net that may feed an SRAM (um)
+set feed_reach_um 120.0
 set sram_report {}
 dict for {name old_net} $sram_clock_nets {
   set clock [$old_net getName]
@@ -247,20 +256,26 @@ dict for {name old_net} $sram_clock_nets {
   set iterm [$inst findITerm clk]
   lassign [pin_location $iterm] sram_x sram_y
 
-  set arrivals {}
+  set arrivals {ss {} ff {}}
   foreach pin [sram_registers $inst] {
     set arrival [rise_arrival $pin $clock]
-    if {[dict exists $arrival ss]} {
-      lappend arrivals [dict get $arrival ss]
+    foreach corner {ss ff} {
+      if {[dict exists $arrival $corner]} {
+        dict lappend arrivals $corner [dict get $arrival $corner]
+      }
     }
   }
-  if {![llength $arrivals]} {
+  if {![llength [dict get $arrivals $sram_lead_corner]]} {
     error "cts: no clocked register reaches $name"
   }
-  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set register_mean [dict map {corner values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 
-  # The 30 tree nets nearest the SRAM and the arrival at their sink nearest it
-  set nearby {}
+  # Every tree net with a sink within reach of the SRAM pin, and the arrival
+  # at that sink. The upper levels are needed: from the level-3 nets next to
+  # the SRAMs, the lead at FF came to 33 to 39 ps.
+  set candidates {}
+  set sink_locations {}
+  set distances {}
   foreach net [lrange [tree_nets $old_net] 1 end] {
     set nearest ""
     set distance 1e30
@@ -272,38 +287,38 @@ dict for {name old_net} $sram_clock_nets {
         set nearest $sink
       }
     }
-    if {$nearest ne ""} {
-      lappend nearby [list $distance $net $nearest]
-    }
-  }
-  set candidates {}
-  set sink_locations {}
-  foreach entry [lrange [lsort -real -index 0 $nearby] 0 29] {
-    lassign $entry distance net nearest
+    if {$nearest eq "" || $distance > $feed_reach_um} continue
     set arrival [rise_arrival [sta::find_pin [$nearest getName]] $clock]
-    if {[dict exists $arrival ss]} {
-      dict set candidates $net [dict get $arrival ss]
+    if {[dict exists $arrival $sram_lead_corner]} {
+      dict set candidates $net [dict get $arrival $sram_lead_corner]
       dict set sink_locations $net [pin_location $nearest]
+      dict set distances $net $distance
     }
   }
   if {![dict size $candidates]} {
     error "cts: no net of the $clock tree reaches $name"
   }
 
-  # Each trial corrects the estimate of the buffer and its wire
+  # Each trial corrects the estimate of the feed buffer, its wire and the
+  # driver
   $iterm connect $old_net
   set buffer_name [string map {. _ \\ {} \[ _ \] _} $name]_clock
   set buffer [buffer_pin $iterm BUFx8_ASAP7_75t_L $buffer_name $sram_x $sram_y]
+  buffer_pin $iterm BUFx4_ASAP7_75t_L ${buffer_name}_driver $sram_x $sram_y
   set buffer_input [$buffer findITerm A]
-  set target [expr {$register_mean - $sram_lead_ps}]
+  set mean [dict get $register_mean $sram_lead_corner]
+  set target [expr {$mean - $sram_lead_ps}]
   set best ""
   set best_lead 0.0
   for {set trial 0} {$trial < 5 && [dict size $candidates]} {incr trial} {
+    # Nearer nets first where arrivals are alike: 0.1 ps for each um
     set net ""
     dict for {candidate arrival} $candidates {
-      if {$net eq "" || abs($arrival + $buffer_delay_ps - $target) < abs($net_arrival + $buffer_delay_ps - $target)} {
+      set cost [expr {abs($arrival + $buffer_delay_ps - $target) + 0.1 * [dict get $distances $candidate]}]
+      if {$net eq "" || $cost < $net_cost} {
         set net $candidate
         set net_arrival $arrival
+        set net_cost $cost
       }
     }
     set candidates [dict remove $candidates $net]
@@ -312,8 +327,8 @@ dict for {name old_net} $sram_clock_nets {
     lassign [dict get $sink_locations $net] x y
     $buffer setLocation [dbu $x] [dbu $y]
     estimate_parasitics -placement
-    set sram_arrival [dict get [rise_arrival [sta::find_pin [$iterm getName]] $clock] ss]
-    set lead [expr {$register_mean - $sram_arrival}]
+    set sram_arrival [dict get [rise_arrival [sta::find_pin [$iterm getName]] $clock] $sram_lead_corner]
+    set lead [expr {$mean - $sram_arrival}]
     set buffer_delay_ps [expr {$sram_arrival - $net_arrival}]
     if {$best eq "" || abs($lead - $sram_lead_ps) < abs($best_lead - $sram_lead_ps)} {
       set best $net
@@ -329,14 +344,17 @@ dict for {name old_net} $sram_clock_nets {
   set lead $best_lead
 
   set added 0
-  while {$lead > $sram_lead_ps + 12.0 && $added < 3} {
+  while {$lead > $sram_lead_ps + 8.0 && $added < 3} {
     incr added
     buffer_pin $iterm BUFx4_ASAP7_75t_L ${buffer_name}_skew$added $sram_x $sram_y
     estimate_parasitics -placement
-    set lead [expr {$register_mean - [dict get [rise_arrival [sta::find_pin [$iterm getName]] $clock] ss]}]
+    set lead [expr {$mean - [dict get [rise_arrival [sta::find_pin [$iterm getName]] $clock] $sram_lead_corner]}]
   }
-  lappend sram_report [format "%-44s %-9s lead %5.1f ps over %4d registers (mean %.1f ps), from %s, %d skew buffers" \
-    $name $clock $lead [llength $arrivals] $register_mean [$best getName] $added]
+  set sram_arrival [rise_arrival [sta::find_pin [$iterm getName]] $clock]
+  lappend sram_report [format "%-44s %-9s lead ff %5.1f ps, ss %5.1f ps over %4d registers (mean ff %.1f ps, ss %.1f ps), from %s, %d skew buffers" \
+    $name $clock [expr {[dict get $register_mean ff] - [dict get $sram_arrival ff]}] \
+    [expr {[dict get $register_mean ss] - [dict get $sram_arrival ss]}] [llength [dict get $arrivals ff]] \
+    [dict get $register_mean ff] [dict get $register_mean ss] [$best getName] $added]
   puts "cts: [lindex $sram_report end]"
 }
 
@@ -510,7 +528,7 @@ foreach clock {clk_core clk_reg} {
       [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
   }
 }
-puts $channel "SRAM clock pins against their registers at ss (before timing repair)"
+puts $channel "SRAM clock pins against their registers (before timing repair)"
 foreach line $sram_report {
   puts $channel "  $line"
 }

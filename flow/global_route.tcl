@@ -1,0 +1,69 @@
+source flow/common.tcl
+
+read_db $run_dir/6_cts.odb
+read_corner_libs
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set reports $run_dir/reports
+set block [ord::get_db_block]
+
+proc timing_line {channel label} {
+  set line [format "%-22s setup ss: wns %8.1f ps, tns %10.1f ps   hold ff: wns %7.1f ps, tns %8.1f ps" $label \
+    [sta::worst_slack -scene ss -max] [sta::total_negative_slack -scene ss -max] \
+    [sta::worst_slack -scene ff -min] [sta::total_negative_slack -scene ff -min]]
+  puts $channel $line
+  puts $line
+}
+
+set timing [open $reports/route_timing.txt w]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+timing_line $timing "after the tree"
+
+# Global route
+# With 0.25 on most layers the router kept signals low: M2 38%, M3 25%,
+# M4 27%, M5 4.5%, M6 12% and M7 0.2% used, and setup lost 150 ps from the
+# placement estimate, since M2 and M3 have two to four times the resistance
+# of M5 to M7. M2 to M4 are derated harder to push signals up, M5 and M6
+# are opened. M7 keeps its reserve for the bridge tracks.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4 0.40
+set_global_routing_layer_adjustment M5-M6 0.10
+set_global_routing_layer_adjustment M7 0.30
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+# Without -allow_congestion the router stops on any overflow left after its
+# iterations, so from here on the global routes are clean.
+set overflow 0
+
+estimate_parasitics -global_routing
+timing_line $timing "global route"
+
+# One repair on global-route parasitics. Hold as after the tree: scan_en
+# free for the shift paths, and the HB delay cells allowed.
+repair_design
+repair_timing -setup
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin_ps
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+timing_line $timing "global route, repaired"
+write_guides $run_dir/7_route.guide
+close $timing
+
+# The global routes are stored with the database, and detailed routing reads
+# them from there in a session of its own.
+write_db $run_dir/7_global_route.odb
+
