@@ -63,6 +63,69 @@ timing_line $timing "global route, repaired"
 write_guides $run_dir/7_route.guide
 close $timing
 
+# SRAM clock leads on global-route parasitics, and the hold cells that
+# repair put straight ahead of SRAM inputs
+proc sram_register_pins {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "clk"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $pin
+    } else {
+      lappend inputs $pin
+    }
+  }
+  set pins {}
+  foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                       [get_fanout -from $outputs -endpoints_only -only_cells]] {
+    set db_inst [sta::sta_to_db_inst $cell]
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set channel [open $reports/route_sram_leads.txt w]
+sta::worst_slack_cmd max
+set inputs 0
+set buffered 0
+foreach inst [sram_instances] {
+  set sums {ss 0.0 ff 0.0}
+  set count 0
+  foreach pin [sram_register_pins $inst] {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found clk_core]} continue
+    incr count
+    foreach corner {ss ff} {
+      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $found clk_core $corner]}]
+    }
+  }
+  set clock_pin [sta::find_pin [[$inst findITerm clk] getName]]
+  set found [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+  set leads {}
+  foreach corner {ss ff} {
+    lappend leads [expr {([dict get $sums $corner] / $count - [dict get $found clk_core $corner]) * 1e12}]
+  }
+  set held 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+    incr inputs
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+      incr held
+    }
+  }
+  incr buffered $held
+  puts $channel [format "%-50s lead ss %6.1f ps, ff %6.1f ps over %d registers; %d inputs behind a hold cell" \
+    [$inst getName] {*}$leads $count $held]
+}
+puts $channel "SRAM inputs behind a hold cell: $buffered of $inputs"
+close $channel
+puts [exec cat $reports/route_sram_leads.txt]
+
 # The global routes are stored with the database, and detailed routing reads
 # them from there in a session of its own.
 write_db $run_dir/7_global_route.odb
