@@ -236,16 +236,53 @@ proc buffer_pin {iterm master_name name x y} {
 # made the subtrees below them 20 ps late); the driver takes the pin's load
 # off the wire, whose delay does not scale with the corner. With one buffer
 # and the lead set at SS, run base-3 ended with leads of 42.6 to 102.2 ps at
-# SS and -4.6 to 50.5 ps at FF. Up to five tree nets with a sink near it are
-# tried, and the best lead at FF is kept; delay buffers at the pin take off
-# what is left over 8 ps.
+# SS and -4.6 to 50.5 ps at FF. A feed wire gets repeaters every 60 um, and
+# other SRAMs' feeds are no candidates (from the level-4 nets within 120 um,
+# the two westmost SRAMs got 3 and 9 ps at FF). Up to five tree nets with a
+# sink within 250 um are tried, and the best lead at FF is kept; delay
+# buffers at the pin take off what is left over 8 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_lead_ps 60.0
 set sram_lead_corner ff
 set buffer_delay_ps 40.0
 # Farthest sink of a tree net that may feed an SRAM (um)
-set feed_reach_um 120.0
+set feed_reach_um 250.0
+# A feed wire longer than this gets BUFx8 repeaters along it (um)
+set feed_span_um 60.0
+
+# Repeaters along an L from the feed buffer's output to the driver (first
+# east-west in the logic strip, then north along the channel), evenly spaced
+proc place_repeaters {driver name x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / $::feed_span_um)) - 1}]
+  set repeaters {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set step [expr {$length * $i / ($count + 1)}]
+    if {$step <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 >= $x0 ? $step : -$step)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($step - abs($x1 - $x0))}]
+    }
+    lappend repeaters [buffer_pin [$driver findITerm A] BUFx8_ASAP7_75t_L ${name}_repeater$i $x $y]
+  }
+  return $repeaters
+}
+
+proc remove_repeaters {driver repeaters} {
+  if {![llength $repeaters]} return
+  set input [$driver findITerm A]
+  set feed_net [[[lindex $repeaters 0] findITerm A] getNet]
+  $input disconnect
+  foreach repeater $repeaters {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+  $input connect $feed_net
+}
 set sram_report {}
 dict for {name old_net} $sram_clock_nets {
   set clock [$old_net getName]
@@ -287,7 +324,8 @@ dict for {name old_net} $sram_clock_nets {
         set nearest $sink
       }
     }
-    if {$nearest eq "" || $distance > $feed_reach_um} continue
+    # Another SRAM's feed is no candidate: its lead is already set
+    if {$nearest eq "" || $distance > $feed_reach_um || [string match *_u_ram_clock* [$net getName]]} continue
     set arrival [rise_arrival [sta::find_pin [$nearest getName]] $clock]
     if {[dict exists $arrival $sram_lead_corner]} {
       dict set candidates $net [dict get $arrival $sram_lead_corner]
@@ -304,8 +342,9 @@ dict for {name old_net} $sram_clock_nets {
   $iterm connect $old_net
   set buffer_name [string map {. _ \\ {} \[ _ \] _} $name]_clock
   set buffer [buffer_pin $iterm BUFx8_ASAP7_75t_L $buffer_name $sram_x $sram_y]
-  buffer_pin $iterm BUFx4_ASAP7_75t_L ${buffer_name}_driver $sram_x $sram_y
+  set driver [buffer_pin $iterm BUFx4_ASAP7_75t_L ${buffer_name}_driver $sram_x $sram_y]
   set buffer_input [$buffer findITerm A]
+  set repeaters {}
   set mean [dict get $register_mean $sram_lead_corner]
   set target [expr {$mean - $sram_lead_ps}]
   set best ""
@@ -326,6 +365,8 @@ dict for {name old_net} $sram_clock_nets {
     $buffer_input connect $net
     lassign [dict get $sink_locations $net] x y
     $buffer setLocation [dbu $x] [dbu $y]
+    remove_repeaters $driver $repeaters
+    set repeaters [place_repeaters $driver $buffer_name $x $y $sram_x $sram_y]
     estimate_parasitics -placement
     set sram_arrival [dict get [rise_arrival [sta::find_pin [$iterm getName]] $clock] $sram_lead_corner]
     set lead [expr {$mean - $sram_arrival}]
@@ -340,6 +381,8 @@ dict for {name old_net} $sram_clock_nets {
   $buffer_input connect $best
   lassign [dict get $sink_locations $best] x y
   $buffer setLocation [dbu $x] [dbu $y]
+  remove_repeaters $driver $repeaters
+  set repeaters [place_repeaters $driver $buffer_name $x $y $sram_x $sram_y]
   estimate_parasitics -placement
   set lead $best_lead
 
@@ -355,7 +398,7 @@ dict for {name old_net} $sram_clock_nets {
     $name $clock [expr {[dict get $register_mean ff] - [dict get $sram_arrival ff]}] \
     [expr {[dict get $register_mean ss] - [dict get $sram_arrival ss]}] [llength [dict get $arrivals ff]] \
     [dict get $register_mean ff] [dict get $register_mean ss] [$best getName] $added]
-  puts "cts: [lindex $sram_report end]"
+  puts "cts: [lindex $sram_report end], [llength $repeaters] repeaters"
 }
 
 # Leaf balancing
