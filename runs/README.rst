@@ -150,6 +150,28 @@ it.
      - 0 router markers on the changed nets; sign-off drc and routing pass (drc on sampled windows, see record)
      - not measured
      - r11_base3_hold.rst
+   * - base-3 feed trial
+     - 3ad83c3 (base-3 ECO database)
+     - trial of a driver and delay cells at each SRAM clock pin, timed on the extracted wires; not kept
+     - 55,675
+     - not changed
+     - not changed
+     - not changed
+     - not run
+     - not run
+     - not measured
+     - r12_sram_feed_trial.rst
+   * - base-4
+     - 744596b, f2d7317 (RTL of 1771487, placement of base-2)
+     - global route (tree with SRAM feeds set at FF); detailed route started
+     - 55,675
+     - 0.0
+     - 0
+     - +9.7
+     - 0
+     - not run
+     - not measured
+     - r13_base4_tree.rst
 
 RTL freeze
 ----------
@@ -168,7 +190,10 @@ stage of threshold swaps and the grid stack rework; sign-off on it ends
 SIGNOFF OPEN with only slew open (r09). Run base-3 split splits that net on
 the routed database, and sign-off on its layout ends SIGNOFF PASS (r10). Run
 base-3 hold adds delay cells where hold was under 10 ps, and sign-off on its
-layout ends SIGNOFF PASS with hold at +10.6 ps or more (r11). ``base_place.png`` is the placed layout of base-2, drawn by
+layout ends SIGNOFF PASS with hold at +10.6 ps or more (r11). A trial on base-3's ECO
+database showed that the SRAM clock leads cannot be mended near the pins
+(r12), and run base-4 builds the tree again with the SRAM leads set at FF;
+it has reached global route (r13). ``base_place.png`` is the placed layout of base-2, drawn by
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
 

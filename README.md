@@ -23,6 +23,16 @@ Figures that rest on the SRAMs' typical-only timing view, power and IR drop
 are estimates, and the sign-off command's DRC judges a sample of the die's
 windows (below).
 
+The scripts have moved on since that layout. From commit c18ad5b the tree
+stage feeds each SRAM through its own buffers and sets its clock lead at FF
+(the plan's lead was not held on base-3), and global and detailed routing
+are two stages. That flow, run base-4, has reached global route
+(`runs/r13_base4_tree.rst`): every SRAM leads by 55.2 to 82.2 ps at FF, no
+overflow, setup 0.0 ps and hold +9.7 ps after the repair. Its detailed
+routing, ECO, split, finish and sign-off have not run to the end, so
+`make signoff` from this commit builds a layout that is not signed off yet;
+the signed-off one is built by the scripts of commit aa84821.
+
 ## Targets
 
 | Target | Limit | Measured | Commit, run |
@@ -45,7 +55,7 @@ windows (below).
 | Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.89 mV (1.09%), VSS 7.66 mV (1.22%); sign-off `ir` passes (estimate: SRAMs typical-only, 3 mW each) | aa84821, base-3 hold, sign-off run of r11 |
 | Power on the workload bench | no limit; recorded | 81.0 mW at SS, func: 60.0 mW in the SRAMs (estimate, typical-only model), 10.3 mW clock network, 2.0 mW leakage | 7de67aa, base-3 split, sign-off run of r10; 81.0 mW total in r11 |
 | Clock skew, port registers | 30 ps | clk_core 28.6 ps SS, 29.8 ps FF after the ECO's clock balance (42.0 and 36.3 ps before it); port registers within 9.6 ps SS, 17.1 ps FF of the mean; clk_reg 10.1 ps SS, 4.1 ps FF (own clock report, extracted wires) | aa84821, base-3 hold |
-| SRAM clock lead | about 60 ps ahead of their registers (plan) | not held: 42.6 to 102.2 ps at SS, -4.6 to 50.5 ps at FF on the final database (own clock report); the SRAM inputs' hold is met with hold cells | aa84821, base-3 hold |
+| SRAM clock lead | about 60 ps ahead of their registers (plan) | not held on the signed-off layout: 42.6 to 102.2 ps at SS, -4.6 to 50.5 ps at FF on the final database (own clock report); 102 of the 1,380 SRAM inputs sit behind a hold cell. Run base-4, on global-route parasitics (not a final figure): 55.2 to 82.2 ps at FF, 87.2 to 131.5 ps at SS | aa84821, base-3 hold; 744596b, base-4 global route |
 | DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples, and on three more draws (seeds 37, 67 and 83) that together with it hold all twelve cells that the split stage added and 93% of the rerouted wires' shapes; `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | aa84821, base-3 hold, sign-off run of r11 |
 | Slew | 0.32 ns | sign-off `electrical` passes in both modes at every corner: worst 305.8 ps at SS (`u_line_packer.g_queue[15].u_entry_gate.u_icg_clone0/SE`), 302.1 ps at FF; before the split 38 pins over at FF, worst 353 ps, all on `net9183` | aa84821, base-3 hold, sign-off run of r11 |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
@@ -67,7 +77,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
-| `make cts route eco split finish views` | clock tree, routing, timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit and a delay cell ahead of each endpoint with less than 10 ps of hold (new cells, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
+| `make cts global-route route eco split finish views` | clock tree, global route with one repair, detailed routing, timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit and a delay cell ahead of each endpoint with less than 10 ps of hold (new cells, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
 | `make survivors` | the sign-off's four surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
 | `make signoff` | every stage from a clean checkout to the views, then the sign-off command on the final database and the own final-layout checks with their bad cases |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -145,13 +155,26 @@ in its commit message.
   extracted wires (42.0 ps) until the ECO's clock balance. SRAM clock pins lead
   their registers by 14.9 to 68.9 ps against the planned 60 ps at the tree
   stage, and by 42.6 to 102.2 ps at SS and -4.6 to 50.5 ps at FF on the final
-  database, so the plan's lead is not held and hold cells cover the SRAM
-  inputs. Mending it would mean building the tree again. Hold repair
-  after the tree adds 6,535 cells, and 7,228 of the 7,695 pins at the ends of
-  the hold-cell chains are scan inputs (SI), so nearly all of them serve the
-  shift paths. Which part of each shift path's hold (clock skew between
-  neighbours, the 10 ps uncertainty or the 15 ps repair margin) calls for
-  them was not measured.
+  database, so the plan's lead is not held. Mending it from the routed tree
+  was tried: a driver and delay cells at each SRAM clock pin, timed on the
+  extracted wires, can only delay the SRAM clocks at SS and lift the FF
+  lead of only some SRAMs (`runs/r12_sram_feed_trial.rst`). The tree stage
+  now sets the lead at FF, where the SRAM inputs' hold is decided, with a
+  feed buffer, repeaters and a driver at each pin (run base-4, at the top
+  of this file). On
+  the layout of base-3 hold, 102 of the 1,380 SRAM inputs sit straight
+  behind a hold cell.
+- Hold repair after the tree adds 6,535 cells, and 7,228 of the 7,695 pins
+  at the ends of the hold-cell chains are scan inputs (SI). On the final
+  database of base-3 hold (FF alone, extracted wires, `scan_en` free),
+  7,357 SI pins sit behind one or two hold cells; the clock arrival at the
+  capturing flop is within 20 ps of the launching flop's for 7,356 of them
+  (-17 to +22 ps), their hold slack is +17 to +79 ps, and taking away the
+  chain's delay (QN to SI, wire included) would leave +20 ps or more on 155,
+  +10 to +20 ps on 5,204, 0 to +10 ps on 1,553 and less than 0 on 445. So
+  skew calls for few of them: most are the flow's 15 ps repair margin at the
+  tree stage, met with HB cells of about 40 ps each, which overshoot it.
+  Removing them on the routed database was not tried.
 - Detailed routing takes 3 h 25 min to 5 h at 8 threads and peaks at 35.8 GB
   (run base-3 route), so only one can run at a time here. Its first iteration
   leaves about 18,700 markers; why so many was not found.
