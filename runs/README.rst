@@ -163,7 +163,7 @@ it.
      - r12_sram_feed_trial.rst
    * - base-4
      - 744596b, f2d7317 (RTL of 1771487, placement of base-2)
-     - global route (tree with SRAM feeds set at FF); detailed route started
+     - global route (tree with SRAM feeds set at FF); detailed route stopped in its second iteration
      - 55,675
      - 0.0
      - 0
@@ -193,7 +193,7 @@ base-3 hold adds delay cells where hold was under 10 ps, and sign-off on its
 layout ends SIGNOFF PASS with hold at +10.6 ps or more (r11). A trial on base-3's ECO
 database showed that the SRAM clock leads cannot be mended near the pins
 (r12), and run base-4 builds the tree again with the SRAM leads set at FF;
-it has reached global route (r13). ``base_place.png`` is the placed layout of base-2, drawn by
+it has reached global route, and its detailed route did not finish (r13). ``base_place.png`` is the placed layout of base-2, drawn by
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
 

@@ -107,6 +107,21 @@ Findings
   not measured yet; base-3's tree met 30 ps on estimates and missed it on
   extracted wires (42.0 ps) until the ECO's clock balance.
 
-Detailed routing of base-4 was started from ``7_global_route.odb``
-(``make route FLOW_RUN=base4``) and had not finished when this record was
-written.
+Detailed route
+--------------
+
+Detailed routing was started at 20:40 from ``7_global_route.odb`` in a
+session of its own (``make route FLOW_RUN=base4``), at 8 threads. It read
+the global routes from the database and its first iteration ended as
+base-3's did:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18552.
+   [INFO DRT-0267] cpu time = 09:42:44, elapsed time = 01:16:04, memory = 29884.62 (MB), peak = 31631.85 (MB)
+
+(base-3: 18,688 violations, 1 h 09 min, 32.8 GB peak). At base-3's pace the
+remaining iterations take two to four hours more, past the end of the
+working session in which it runs, so detailed routing of base-4 is to be
+run again from ``7_global_route.odb``; nothing after the global route of
+base-4 is measured.
