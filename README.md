@@ -29,9 +29,10 @@ stage feeds each SRAM through its own buffers and sets its clock lead at FF
 are two stages. That flow, run base-4, has reached global route
 (`runs/r13_base4_tree.rst`): every SRAM leads by 55.2 to 82.2 ps at FF, no
 overflow, setup 0.0 ps and hold +9.7 ps after the repair. Its detailed
-routing (first iteration 1 h 16 min, 18,552 markers, as base-3's) does not
-fit in the same working session and has to run again from the global-route
-database; its ECO, split, finish and sign-off have not run, so
+routing (first iteration 1 h 16 min, 18,552 markers, as base-3's; three to
+five hours in all at 8 threads) had reached its second iteration when this
+was written and is to run again from the global-route database; its ECO,
+split, finish and sign-off have not run, so
 `make signoff` from this commit builds a layout that is not signed off yet;
 the signed-off one is built by the scripts of commit aa84821.
 
