@@ -36,10 +36,16 @@ $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 	  $< flow/global_route.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
 	  sh -c '$(OPENROAD) flow/global_route.tcl > $(FLOW_DIR)/7_global_route.log 2>&1 || { tail -20 $(FLOW_DIR)/7_global_route.log; exit 1; }'
 
+# Detailed routing runs alone on the machine, at a thread count of its own:
+# its result depends on the count, so the count is part of the stage's key.
+# At 8 threads it peaked at 31.6 to 35.8 GB and took 3.5 to 5 hours (runs
+# base-3 route, base-4); the machine has 15 cores and 47 GB.
+FLOW_ROUTE_THREADS ?= 12
+
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
-	@$(STAGE) $(FLOW_DIR)/7_route.hash $@ \
+	@STAGE_KEY="threads $(FLOW_ROUTE_THREADS)" $(STAGE) $(FLOW_DIR)/7_route.hash $@ \
 	  $< flow/route.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
-	  sh -c '$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/7_route.log 2>&1 || { tail -20 $(FLOW_DIR)/7_route.log; exit 1; }'
+	  sh -c 'THREADS=$(FLOW_ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/7_route.log 2>&1 || { tail -20 $(FLOW_DIR)/7_route.log; exit 1; }'
 
 # Timing repair on the routed database, when extraction shows a violation
 # FLOW_ECO=0 keeps the routed database as it is, for a first sign-off run

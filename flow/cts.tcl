@@ -522,6 +522,40 @@ read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 timing_line $timing "tree built"
 
+# Placement repaired hold with ideal clocks, so 102 SRAM inputs got hold
+# buffers that the SRAM lead makes unnecessary. We take them out here and
+# let the hold repair below put back whatever the tree still needs.
+proc sram_hold_chains {} {
+  set found {}
+  foreach inst [sram_instances] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match hold* [$buffer getName]]} break
+        dict set found [$buffer getName] 1
+        set net [[$buffer findITerm A] getNet]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set sram_hold_buffers [sram_hold_chains]
+puts "cts: [llength $sram_hold_buffers] hold buffers of the placement ahead of SRAM inputs"
+if {[llength $sram_hold_buffers]} {
+  # remove_buffers with no argument strips every buffer: the list is never empty here
+  remove_buffers {*}$sram_hold_buffers
+  set left [llength [sram_hold_chains]]
+  if {$left} {
+    error "cts: $left hold buffers ahead of SRAM inputs were not removed"
+  }
+  estimate_parasitics -placement
+  timing_line $timing "SRAM hold buffers out"
+}
+
 # Setup at SS, hold at FF
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
