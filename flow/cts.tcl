@@ -522,9 +522,12 @@ read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 timing_line $timing "tree built"
 
-# Placement repaired hold with ideal clocks, so 102 SRAM inputs got hold
-# buffers that the SRAM lead makes unnecessary. We take them out here and
-# let the hold repair below put back whatever the tree still needs.
+# Placement repaired hold with ideal clocks, before any SRAM led its
+# registers, and put hold buffers ahead of some SRAM inputs (102 of 1,380 on
+# runs base-3 and base-4). With the lead set above, the plan holds those
+# inputs without buffers, so the chains of hold buffers that end on an SRAM
+# input are taken out here, and the hold repair below puts back only what the
+# tree's timing still needs.
 proc sram_hold_chains {} {
   set found {}
   foreach inst [sram_instances] {
