@@ -340,7 +340,11 @@ proc write_swaps {file} {
 # pin. A group later than the median by more than the band at either corner
 # gets a faster driver, an earlier one a slower driver; where the driver has
 # no flavour left that way, the cell that drives it is swapped, if every
-# register below that cell lies on the same side of the median.
+# register below that cell lies on the same side of the median. Once no
+# group can move and the spread is still over the target, the groups earlier
+# than the latest arrival less the target are slowed down instead. On run
+# base-4 the latest leaf driver was SL already and its parent fed groups on
+# both sides, which left 31.0 ps at FF.
 proc clock_groups {} {
   lassign [::clock_arrival::measure clk_core] name pins means
   set groups [dict create]
@@ -370,6 +374,7 @@ proc reverses {inst move} {
 proc balance_clock {target} {
   set count 0
   set band [expr {$target / 2.0 - 3.0}]
+  set early_only 0
   for {set round 1} {$round <= 8} {incr round} {
     lassign [clock_groups] groups arrivals
     set spread 0
@@ -398,11 +403,18 @@ proc balance_clock {target} {
     dict for {driver corners} $groups {
       set late 0
       set early 0
+      set below_median 1
       foreach corner {ss ff} {
         set list [dict get $corners $corner]
+        if {$early_only} {
+          if {[tcl::mathfunc::min {*}$list] < $high($corner) - $target} { set early 1 }
+          if {[tcl::mathfunc::max {*}$list] >= $median($corner)} { set below_median 0 }
+          continue
+        }
         if {[tcl::mathfunc::max {*}$list] > $median($corner) + $band} { set late 1 }
         if {[tcl::mathfunc::min {*}$list] < $median($corner) - $band} { set early 1 }
       }
+      if {$early_only && !$below_median} continue
       if {$late == $early} continue
       set move [expr {$late ? "faster" : "slower"}]
       if {[reverses $driver $move]} continue
@@ -427,7 +439,10 @@ proc balance_clock {target} {
       }
     }
     incr count $changed
-    if {!$changed} break
+    if {!$changed} {
+      if {$early_only} break
+      set early_only 1
+    }
   }
   return $count
 }
