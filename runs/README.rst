@@ -172,6 +172,28 @@ it.
      - not run
      - not measured
      - r13_base4_tree.rst
+   * - base-4 first ECO
+     - bfdbe96 (RTL of 1771487, placement rebuilt, equal to base-2's)
+     - final GDS and sign-off (SIGNOFF PASS; own clock report fails, 31.1 ps at FF)
+     - 55,675
+     - +5.3
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers
+     - 11,678
+     - r14_base4_signoff.rst
+   * - base-4
+     - 2acf580 (RTL of 1771487, routed database of base-4 first ECO)
+     - final GDS, views and sign-off (SIGNOFF PASS, every own check passes)
+     - 55,675
+     - +2.8
+     - 0
+     - +9.8
+     - 0
+     - 0 router markers
+     - 11,678
+     - r14_base4_signoff.rst
 
 RTL freeze
 ----------
@@ -193,9 +215,11 @@ base-3 hold adds delay cells where hold was under 10 ps, and sign-off on its
 layout ends SIGNOFF PASS with hold at +10.6 ps or more (r11). A trial on base-3's ECO
 database showed that the SRAM clock leads cannot be mended near the pins
 (r12), and run base-4 builds the tree again with the SRAM leads set at FF;
-it has reached global route, and its detailed route did not finish (r13). ``base_place.png`` is the placed layout of base-2, drawn by
+it reached global route in r13, and in r14 it was run again from a clean
+build folder with the placement's hold buffers taken off the SRAM inputs,
+routed, and signed off (SIGNOFF PASS); its layout is the signed-off one. ``base_place.png`` is the placed layout of base-2, drawn by
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
 
-``base_route.png`` is the routed layout of base-3 route, drawn by
-``flow/route_image.py`` (M3 to M7).
+``base4_route.png`` is the routed layout of base-4 and ``base_route.png``
+that of base-3 route, both drawn by ``flow/route_image.py`` (M3 to M7).

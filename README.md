@@ -8,41 +8,29 @@ pixels into 2,048-pixel packed lines and compresses each packed line into a
 bit budget for the link layer. It is built in ASAP7 at 1.06 GHz as one flat
 hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 
-![Routed layout, run base-3 route](runs/base_route.png)
+![Routed layout, run base-4](runs/base4_route.png)
 
 The design is **signed off**: the whole sign-off run on the layout of run
-base-3 hold (commit aa84821) ends SIGNOFF PASS, with 29 checks passed and
-frozen, antenna, rebuilt, levels and faults not applicable, and so does a
-run with the release bars (see `runs/r11_base3_hold.rst`). The RTL is frozen, and the flow takes it through
-the clock tree, detailed routing (run base-3 route, 0 router markers), an ECO
-stage of threshold-flavour swaps on the routed database, a split stage that
-shares the one net left over its slew limit among four new buffers, puts a
-delay cell ahead of each endpoint with less than 10 ps of hold and routes
-only the changed nets again, and on to a GDS and the hand-off views.
-Figures that rest on the SRAMs' typical-only timing view, power and IR drop
-are estimates, and the sign-off command's DRC judges a sample of the die's
-windows (below).
-
-The scripts have moved on since that layout. From commit c18ad5b the tree
-stage feeds each SRAM through its own buffers and sets its clock lead at FF
-(the plan's lead was not held on base-3), and global and detailed routing
-are two stages. That flow, run base-4, has reached global route
-(`runs/r13_base4_tree.rst`): every SRAM leads by 55.2 to 82.2 ps at FF, no
-overflow, setup 0.0 ps and hold +9.7 ps after the repair. Its detailed
-routing (first iteration 1 h 16 min, 18,552 markers, as base-3's; three to
-five hours in all at 8 threads) had reached its second iteration when this
-was written and is to run again from the global-route database; its ECO,
-split, finish and sign-off have not run, so
-`make signoff` from this commit builds a layout that is not signed off yet;
-the signed-off one is built by the scripts of commit aa84821.
+base-4 (commit 2acf580) ends SIGNOFF PASS, with 29 checks passed and
+frozen, antenna, rebuilt, levels and faults not applicable, and every own
+check of the final layout passes (`runs/r14_base4_signoff.rst`). The RTL is
+frozen, and the flow takes it through a clock tree that clocks every SRAM
+ahead of its registers, detailed routing (0 router markers), an ECO stage of
+threshold-flavour swaps on the routed database, a split stage that shares
+the one net left over its slew limit among new buffers, puts a delay cell
+ahead of each endpoint with less than 10 ps of hold and routes only the
+changed nets again, and on to a GDS and the hand-off views. `make signoff`
+builds that layout from a clean checkout. Figures that rest on the SRAMs'
+typical-only timing view, power and IR drop are estimates, and the sign-off
+command's DRC judges a sample of the die's windows (below).
 
 ## Targets
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | sign-off `slack` passes in func and shift at SS, TT and FF: worst +5.0 ps (func SS), +171.1 ps (func TT), +245.5 ps (func FF); before the ECO -36.8 ps at SS | aa84821, base-3 hold, sign-off run of r11 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | sign-off `slack` passes in both modes at every corner: worst +10.6 ps (FF, a scan input), +17.9 ps (TT), +15.1 ps (SS); +2.0 ps at FF before the delay cells (r10) | aa84821, base-3 hold, sign-off run of r11 |
-| `clk_reg`, scan shift | 8 ns, 5 ns | sign-off `slack` passes in shift mode: setup +103.1 ps at SS, hold as in func | aa84821, base-3 hold, sign-off run of r11 |
+| `clk_core` setup at SS, 5% OCV, 30 ps uncertainty | 943 ps, slack >= 0 | sign-off `slack` passes in func and shift at SS, TT and FF: worst +2.8 ps (func SS, `enc_ready` to `u_bit_packer.skid_data[26]`), +136.7 ps (func TT), +202.5 ps (func FF); -16.0 ps at SS after detailed routing, before the ECO | 2acf580, base-4, sign-off run of r14 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | sign-off `slack` passes in both modes at every corner: worst +9.8 ps (FF, a scan input), +15.0 ps (TT), +7.2 ps (SS, `gaze_x[8]` to `u_input_port.gaze_pin[8]`) | 2acf580, base-4, sign-off run of r14 |
+| `clk_reg`, scan shift | 8 ns, 5 ns | sign-off `slack` passes in shift mode: setup +108.9 ps at SS, hold as in func | 2acf580, base-4, sign-off run of r14 |
 | Port budgets (380, 425, 470 ps, 3.2 ns) | as the specification | in the SDC from the mean clock arrival; early sign-off `sdc` passes | 1771487, base-2 |
 | Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 08d486a, bench `workload` |
 | Input stalls, `input_stall_cycles` | 0 | 0 | 08d486a, bench `workload` |
@@ -51,16 +39,16 @@ the signed-off one is built by the scripts of commit aa84821.
 | Cells | about 48,000 | 55,675 at synthesis with `NUM_QUANTIZERS` = 2 (78,877 with 4) | 1771487, base-2 and base-1 |
 | Utilization at the first floorplan | 46% | 46.52% | 1771487, base-2 |
 | Outline | 2:1, long side east-west | core 317.952 x 159.030 um, die 321.408 x 162.270 um | 1771487, base-2 |
-| SLVT share | at most 28% of cells | 3.7% of 73,915 cells in the final database | aa84821, base-3 hold |
+| SLVT share | at most 28% of cells | 3.7% of 73,764 cells in the final database | 2acf580, base-4 |
 | Pins | pixel west, output east, register and gaze south, none north | floorplan check passes | 1771487, base-2 |
-| Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | in the final GDS no M7 shape lies within spacing of the 1,674 reserved tracks (`make m7-tracks`) | aa84821, base-3 hold |
-| Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates; all 9 chains flush in the own shift simulation of the final netlist | aa84821, base-3 hold |
-| Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 6.89 mV (1.09%), VSS 7.66 mV (1.22%); sign-off `ir` passes (estimate: SRAMs typical-only, 3 mW each) | aa84821, base-3 hold, sign-off run of r11 |
-| Power on the workload bench | no limit; recorded | 81.0 mW at SS, func: 60.0 mW in the SRAMs (estimate, typical-only model), 10.3 mW clock network, 2.0 mW leakage | 7de67aa, base-3 split, sign-off run of r10; 81.0 mW total in r11 |
-| Clock skew, port registers | 30 ps | clk_core 28.6 ps SS, 29.8 ps FF after the ECO's clock balance (42.0 and 36.3 ps before it); port registers within 9.6 ps SS, 17.1 ps FF of the mean; clk_reg 10.1 ps SS, 4.1 ps FF (own clock report, extracted wires) | aa84821, base-3 hold |
-| SRAM clock lead | about 60 ps ahead of their registers (plan) | not held on the signed-off layout: 42.6 to 102.2 ps at SS, -4.6 to 50.5 ps at FF on the final database (own clock report); 102 of the 1,380 SRAM inputs sit behind a hold cell. Run base-4, on global-route parasitics (not a final figure): 55.2 to 82.2 ps at FF, 87.2 to 131.5 ps at SS | aa84821, base-3 hold; 744596b, base-4 global route |
-| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples, and on three more draws (seeds 37, 67 and 83) that together with it hold all twelve cells that the split stage added and 93% of the rerouted wires' shapes; `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | aa84821, base-3 hold, sign-off run of r11 |
-| Slew | 0.32 ns | sign-off `electrical` passes in both modes at every corner: worst 305.8 ps at SS (`u_line_packer.g_queue[15].u_entry_gate.u_icg_clone0/SE`), 302.1 ps at FF; before the split 38 pins over at FF, worst 353 ps, all on `net9183` | aa84821, base-3 hold, sign-off run of r11 |
+| Layers | signals M1 to M7, every third M7 track kept free, power M8/M9 | in the final GDS no M7 shape lies within spacing of the 1,674 reserved tracks (`make m7-tracks`) | 2acf580, base-4 |
+| Full scan, clock gating | every flop, 9 chains | 12,982 scan flops in 8 + 1 chains, 135 clock gates; all 9 chains flush in the own shift simulation of the final netlist | 2acf580, base-4 |
+| Static IR drop | 1.5% per rail (the block's half of 3%) | VDD 3.55 mV (0.56%), VSS 3.46 mV (0.55%); sign-off `ir` passes (estimate: SRAMs typical-only, 3 mW each). Base-3 hold read 1.09% and 1.22% on the same grid; why the figure halved was not looked into | 2acf580, base-4, sign-off run of r14 |
+| Power on the workload bench | no limit; recorded | 81.1 mW at SS, func: 60.0 mW in the SRAMs (estimate, typical-only model), 10.4 mW clock network, 1.9 mW leakage | 2acf580, base-4, sign-off run of r14 |
+| Clock skew, port registers | 30 ps | clk_core 24.9 ps SS, 29.3 ps FF after the ECO's clock balance (31.1 ps at FF with the balance of the commit before); port registers within 10.4 ps SS, 19.1 ps FF of the mean; clk_reg 10.1 ps SS, 4.0 ps FF (own clock report, extracted wires) | 2acf580, base-4 |
+| SRAM clock lead | about 60 ps ahead of their registers (plan), so that the SRAM inputs need no hold buffers | 50.8 to 78.5 ps at FF, 83.0 to 130.4 ps at SS on the final database (own clock report); no SRAM input is behind a hold cell (0 of 1,380). The spread at FF is wider than the plan's single figure (below) | 2acf580, base-4 |
+| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples; `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | 2acf580, base-4, sign-off run of r14 |
+| Slew | 0.32 ns | sign-off `electrical` passes in both modes at every corner: worst 313.8 ps at SS (`u_line_packer.g_queue[15].u_entry_gate.u_icg_clone0/SE`), 315.4 ps at FF | 2acf580, base-4, sign-off run of r14 |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; the four survivors change no output in 5.2 million core cycles (`make survivors`) | 08d486a; 54f64ca |
 
@@ -123,7 +111,9 @@ in its commit message.
   checks the regions again in a session of its own and routes the other net
   of each such marker in a new round. Run base-3 hold needed four rounds,
   the most that the stage allows, and rerouted the clock leaf net of the gaze
-  port registers on the way. Nothing shows that the rounds always converge.
+  port registers on the way. Run base-4 needed four in both of its split
+  runs as well, the last with no marker left between a changed net and
+  another. Nothing shows that the rounds always converge.
   Four router-check markers on `net9183_split2` alone, where its own M2 wire
   covers the flagged gap, are counted and left; `routing` does not list them.
   The same check over the wider region of run base-3 hold finds 616 markers
@@ -137,17 +127,25 @@ in its commit message.
 - Sign-off's `drc` samples 113 of the die's 561 windows a draw. On the
   layout of run base-3 hold, the main draw and three more (seeds 37, 67 and
   83) pass and hold all twelve cells that the split stage added and 1,661
-  of the 1,783 shapes of its 31 rerouted nets. The rest of those shapes lie
-  on long input-buffer nets along the south edge. The rest of the die's
-  windows was not checked in full (`runs/r11_base3_hold.rst`).
-- Hold is kept at 10 ps or more in the flow's timing by delay cells after the
-  swaps, because flat timing of the bridge can read hold inside a block a
-  few picoseconds worse than the block alone. Sign-off reads +10.6 ps at FF.
-  The margin is the flow's own and is not a limit of the specification.
-- The ECO stage swaps threshold flavours only. Setup at SS ends at +5.0 ps,
-  exactly the repair margin, and `clk_core` skew at FF at 29.8 ps against
-  30: the latest leaf groups' drivers and the cells above them are SL
-  already, so a later change that slows the tree has no room left.
+  of the 1,783 shapes of its 31 rerouted nets (`runs/r11_base3_hold.rst`).
+  On the layout of run base-4 only the main draw was run, and which of the
+  split stage's cells and wires it holds was not counted. The rest of the
+  die's windows was not checked in full.
+- The split stage puts delay cells ahead of every endpoint under 10 ps of
+  hold in the flow's timing, because flat timing of the bridge can read hold
+  inside a block a few picoseconds worse than the block alone. On base-4 one
+  endpoint at SS is still under it after the stage (+5.9 ps in the flow),
+  and sign-off reads +9.8 ps at FF and +7.2 ps at SS. The SS figure is a
+  gaze port path, which sign-off times with its own driver cell at the
+  port. The margin is the flow's own and is not a limit of the
+  specification.
+- The ECO stage swaps threshold flavours only. Setup at SS ends at +4.9 ps
+  in the flow after the split stage (the ECO's margin is 5 ps), and at
+  +2.8 ps in sign-off, on a path from the `enc_ready` port. `clk_core` skew at FF ends at 29.3 ps
+  against 30 on base-4: the latest leaf group's driver is SL already and the
+  cell above it feeds groups on both sides, so the balance reaches the limit
+  only by slowing the earliest groups, and a later change that slows the
+  tree has about 1 ps of room.
 - Power grid: pdngen's M5-M8 stacks break M6.W.2 and V7.M7.EN.1, and the
   finish stage reworks them (`flow/grid_stacks.tcl`, checked by `make
   grid-stacks`). Drawing them right in `flow/pdn.tcl` would take the flow
@@ -163,11 +161,15 @@ in its commit message.
   extracted wires, can only delay the SRAM clocks at SS and lift the FF
   lead of only some SRAMs (`runs/r12_sram_feed_trial.rst`). The tree stage
   now sets the lead at FF, where the SRAM inputs' hold is decided, with a
-  feed buffer, repeaters and a driver at each pin (run base-4, at the top
-  of this file). On
-  the layout of base-3 hold, 102 of the 1,380 SRAM inputs sit straight
-  behind a hold cell.
-- Hold repair after the tree adds 6,535 cells, and 7,228 of the 7,695 pins
+  feed buffer, repeaters and a driver at each pin, and takes the
+  placement's hold buffers off the SRAM inputs. On the final database of
+  base-4 the SRAMs lead by 50.8 to 78.5 ps at FF and 83.0 to 130.4 ps at
+  SS, and no SRAM input is behind a hold cell. The leads grow by 15 to 30 ps
+  from the tree stage's placement estimates to the routed wires, unevenly
+  between SRAMs, so the FF spread is 28 ps around the plan's 60 ps. Setup
+  into the SRAMs passes sign-off at SS with these leads. Trimming them after
+  routing was not tried on base-4.
+- On run base-3, hold repair after the tree added 6,535 cells, and 7,228 of the 7,695 pins
   at the ends of the hold-cell chains are scan inputs (SI). On the final
   database of base-3 hold (FF alone, extracted wires, `scan_en` free),
   7,357 SI pins sit behind one or two hold cells; the clock arrival at the
@@ -178,9 +180,10 @@ in its commit message.
   skew calls for few of them: most are the flow's 15 ps repair margin at the
   tree stage, met with HB cells of about 40 ps each, which overshoot it.
   Removing them on the routed database was not tried.
-- Detailed routing takes 3 h 25 min to 5 h at 8 threads and peaks at 35.8 GB
-  (run base-3 route), so only one can run at a time here. Its first iteration
-  leaves about 18,700 markers; why so many was not found.
+- Detailed routing took 1 h 56 min at 12 threads with a peak of 35.5 GB on
+  run base-4 (3 h 25 min to 5 h at 8 threads on base-3), so only one can run
+  at a time here. Its first iteration leaves about 18,600 markers; why so
+  many was not found.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
 - The RTL's latency assertion takes a block's last read address to be five
