@@ -68,7 +68,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
-| `make cts global-route route eco split finish views` | clock tree, global route with one repair, detailed routing, timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit and a delay cell ahead of each endpoint with less than 10 ps of hold (new cells, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
+| `make cts global-route route eco split finish views` | clock tree, global route with one repair, detailed routing (at `FLOW_ROUTE_THREADS`, 12, and alone on the machine: about 35 GB), timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit and a delay cell ahead of each endpoint with less than 10 ps of hold (new cells, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
 | `make survivors` | the sign-off's four surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
 | `make signoff` | every stage from a clean checkout to the views, then the sign-off command on the final database and the own final-layout checks with their bad cases |
 | `make cases` | regenerates `tests/cases` from the reference model |
