@@ -142,7 +142,12 @@ VSS 3.46 mV (0.55%), against 1.09% and 1.22% on base-3 hold from the same
 grid scripts; the cause of the difference was not looked into. Power on the
 workload bench is 81.1 mW at SS (60.0 mW in the SRAMs from their
 typical-only model, an estimate). ``drc`` ran on its sample of 113 of the
-561 windows only. There are 73,764 standard cells, SLVT 3.7%.
+561 windows. Three more draws (``signoff run ... --only drc --seed 37``, 67
+and 83) pass too. Each window's GDS holds the whole die's outline, so the
+window was taken as the extent of its V2 shapes. By that extent the main
+draw holds 7 of the 12 cells that the split stage added, seeds 37, 67 and
+83 hold 8, 5 and 7, and the four together hold all twelve. There are
+73,764 standard cells, SLVT 3.7%.
 
 Own checks on the final database (``make signoff-checks FLOW_RUN=base4``)
 all pass, and every bad case fails as it must:
@@ -203,7 +208,7 @@ and 102 inputs behind a hold cell.
 Not checked
 -----------
 
-The extra ``drc`` draws that covered base-3's split cells were not run on
-this layout. The leads' growth from the tree stage's estimates to the
+The split stage's rerouted wires were not counted against the ``drc``
+windows. The leads' growth from the tree stage's estimates to the
 routed wires (15 to 30 ps at FF) was not compensated, so the FF leads
 spread from 50.8 to 78.5 ps around the plan's 60 ps.

@@ -47,7 +47,7 @@ command's DRC judges a sample of the die's windows (below).
 | Power on the workload bench | no limit; recorded | 81.1 mW at SS, func: 60.0 mW in the SRAMs (estimate, typical-only model), 10.4 mW clock network, 1.9 mW leakage | 2acf580, base-4, sign-off run of r14 |
 | Clock skew, port registers | 30 ps | clk_core 24.9 ps SS, 29.3 ps FF after the ECO's clock balance (31.1 ps at FF with the balance of the commit before); port registers within 10.4 ps SS, 19.1 ps FF of the mean; clk_reg 10.1 ps SS, 4.0 ps FF (own clock report, extracted wires) | 2acf580, base-4 |
 | SRAM clock lead | about 60 ps ahead of their registers (plan), so that the SRAM inputs need no hold buffers | 50.8 to 78.5 ps at FF, 83.0 to 130.4 ps at SS on the final database (own clock report); no SRAM input is behind a hold cell (0 of 1,380). The spread at FF is wider than the plan's single figure (below) | 2acf580, base-4 |
-| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples; `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | 2acf580, base-4, sign-off run of r14 |
+| DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples, and on three more draws (seeds 37, 67 and 83) that together with it hold all twelve cells that the split stage added; `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | 2acf580, base-4, sign-off run of r14 |
 | Slew | 0.32 ns | sign-off `electrical` passes in both modes at every corner: worst 313.8 ps at SS (`u_line_packer.g_queue[15].u_entry_gate.u_icg_clone0/SE`), 315.4 ps at FF | 2acf580, base-4, sign-off run of r14 |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; the four survivors change no output in 5.2 million core cycles (`make survivors`) | 08d486a; 54f64ca |
@@ -128,9 +128,10 @@ in its commit message.
   layout of run base-3 hold, the main draw and three more (seeds 37, 67 and
   83) pass and hold all twelve cells that the split stage added and 1,661
   of the 1,783 shapes of its 31 rerouted nets (`runs/r11_base3_hold.rst`).
-  On the layout of run base-4 only the main draw was run, and which of the
-  split stage's cells and wires it holds was not counted. The rest of the
-  die's windows was not checked in full.
+  On the layout of run base-4 the same four draws pass, and together they
+  hold all twelve cells that its split stage added (by each cell's position
+  against the extent of each window's shapes); its rerouted wires were not
+  counted. The rest of the die's windows was not checked in full.
 - The split stage puts delay cells ahead of every endpoint under 10 ps of
   hold in the flow's timing, because flat timing of the bridge can read hold
   inside a block a few picoseconds worse than the block alone. On base-4 one
