@@ -82,8 +82,9 @@ The RTL is frozen at commit 1771487: `rtl/` has not changed since, and every
 later run uses it. Its netlist (55,675 cells at synthesis, 55,665 as the
 sign-off command counts them) passes the sign-off checks `size`, `structure`,
 `equiv`, `rtl`, `crossings` and `gatesim` on the base-2 placement with the
-clock tree of commit 81f5660's script (sign-off configuration of 94983b6), and the bench, coverage (99.8% of lines, 98.9% of
-branches) and mutants in CI. At 46% utilization it makes a core of 317.952 x
+clock tree of commit 81f5660's script (sign-off configuration of 94983b6) and
+again on the final layout of run base-4, and the bench, coverage (99.8% of
+lines, 98.9% of branches) and mutants in CI. At 46% utilization it makes a core of 317.952 x
 159.030 um and a die of 321.408 x 162.270 um, 52,155 um2. From here on an RTL
 change needs a reason from a report, a review finding or a failing test, given
 in its commit message.
