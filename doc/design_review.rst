@@ -2,8 +2,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it.
-They worked concrete cases through it and reported only faults they could show.
+The plan was read against the requirements before design work in three
+passes: ordinary operation, limits and mode changes, and budgets. Each finding
+was shown with a concrete case.
 A second pass found cases 1 to 6 (review B). Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. Bench runs are the
 ``+test=`` runs of ``tb/fpe_encoder_tb.sv``.

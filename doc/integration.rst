@@ -52,7 +52,9 @@ Scan
 ``clk_reg``. The chains are about 1,600 flops long in ``clk_core`` and 120 in
 ``clk_reg``, and they shift on the rising edge. Scan flops have only an
 inverted output, so a chain inverts its data at each flop. The bridge's test
-controller must allow for that or use the chain order that the flow writes.
+controller must allow for that or use the chain order that the flow writes
+(``build/flow/base/scan_chains.txt``, each chain's flops from ``scan_in`` to
+``scan_out``).
 
 Timing budgets at the pins
 ==========================
@@ -82,10 +84,15 @@ Timing budgets at the pins
 The gaze port comes from the eye-tracker logic across the die, so its 470 ps
 outside the block leaves 443 ps inside, the least of any port.
 
-Hold inside the block is kept at 10 ps or more at SS and FF in the flow's own
-timing. Flat timing of the bridge can read hold inside a block a few
-picoseconds worse than the block alone, so this margin is left for the
-bridge's flat analysis.
+Flat timing of the bridge can read hold inside a block a few picoseconds
+worse than the block alone, so the flow's split stage puts a delay cell ahead
+of each endpoint with less than 10 ps of hold in its own timing, at SS and FF.
+The margin is not met everywhere: on the signed-off layout (run base-4) one
+endpoint at SS stays at +5.9 ps in the flow's timing, and sign-off reads the
+worst hold as +7.2 ps at SS (from ``gaze_x[8]``, timed with the driver cell
+above at the port) and +9.8 ps at FF. A bridge whose flat hold analysis reads
+the block more than about 7 ps worse than the block alone should check these
+paths first.
 
 Hand-off views
 ==============

@@ -186,6 +186,13 @@ in its commit message.
   run base-4 (3 h 25 min to 5 h at 8 threads on base-3), so only one can run
   at a time here. Its first iteration leaves about 18,600 markers; why so
   many was not found.
+- Sign-off's `rtl` check, the final netlist against the RTL, passes but is
+  not a full proof: on base-4 it left 15 of its 41,371 compare points undecided
+  (`u_rate_controller.bits_left[2:0]`, `left_code[2:0]`, `left_fill[2:0]`,
+  `pack_position[30:28]` and `position[2:0]`) and judged them on 20,000
+  random cycles. Its `equiv` check, the final netlist against the synthesised
+  one, passes as a proof. Both compare with `scan_en` and `scan_mode`
+  at 0, so the scan logic is checked only by the own scan-shift simulation.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
 - The RTL's latency assertion takes a block's last read address to be five
