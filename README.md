@@ -196,9 +196,10 @@ in its commit message.
 - The base layout has no spare gates or flops. The plan spreads them over
   the logic strip after global placement, for the two ECOs; the flow does
   not. The ECOs can place new cells instead, which the requirements allow (up
-  to 300 new instances each): in the box that holds the central 90% of the
-  rate controller's cell edges (202.7 to 301.6 um by 37.5 to 47.8 um) on
-  base-4's final database, filler cells take 53.5% of the area. Each new cell
+  to 300 new instances each): in the box from the 5th to the 95th percentile
+  of the rate controller's cell edges (202.6 to 301.6 um by 37.5 to 47.8 um)
+  on base-4's final database, filler cells take 53.5% of the area
+  (`scripts/free_area.tcl`). Each new cell
   then needs its nets routed again, as the split stage does.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
