@@ -184,8 +184,11 @@ in its commit message.
   Removing them on the routed database was not tried.
 - Detailed routing took 1 h 56 min at 12 threads with a peak of 35.5 GB on
   run base-4 (3 h 25 min to 5 h at 8 threads on base-3), so only one can run
-  at a time here. Its first iteration leaves about 18,600 markers; why so
-  many was not found.
+  at a time here. Its first iteration leaves about 18,600 markers (base-4:
+  18,607, of them 6,422 `Recheck`, 5,730 `eolKeepOut`, 4,632 of those on
+  M2, 2,832 metal spacing, 2,059 shorts, 876 end-of-line and 688 cut
+  spacing), and the later iterations take them to 2,347, 1,181, 60, 12, 9, 9
+  and 0; why the first leaves so many was not found.
 - Sign-off's `rtl` check, the final netlist against the RTL, passes but is
   not a full proof: on base-4 it left 15 of its 41,371 compare points undecided
   (`u_rate_controller.bits_left[2:0]`, `left_code[2:0]`, `left_fill[2:0]`,
