@@ -94,3 +94,9 @@ max = 1024
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 46% utilization, 2:1, die 321.408 x 162.270 um
+[[goal]]
+figure = "die_area_um2"
+min = 52150
+max = 52160
