@@ -244,7 +244,11 @@ SIGNOFF_OUT ?= build/signoff/full
 FINAL_CHECKS = check-final-floorplan m7-tracks grid-stacks clock-report vt-share scan-shift reset-xcheck \
                m7-tracks-bad grid-stacks-bad clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad
 
-signoff: views
+# The back-end stages read the placed database as it stands, so a clean
+# checkout first builds it here.
+signoff:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory views
 	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; \
