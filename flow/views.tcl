@@ -52,6 +52,47 @@ foreach obstruction [$block getObstructions] {
 }
 write_abstract_lef -bloat_factor 0 $views/$top.lef
 
+# The abstract keeps the pins and the M7 to M9 shapes as drawn, and covers M1
+# to M6 with one obstruction each, since the bridge routes nothing there;
+# drawn shape by shape they took over 100 MB. The cover stops short of the
+# edges so that the pins stay open.
+set cover_inset 0.3
+set die [$block getDieArea]
+set cover [format "%.3f %.3f %.3f %.3f" $cover_inset $cover_inset \
+  [expr {[microns [$die xMax]] - $cover_inset}] [expr {[microns [$die yMax]] - $cover_inset}]]
+set channel [open $views/$top.lef]
+set drawn [split [read $channel] \n]
+close $channel
+set lines {}
+set in_obs 0
+set keep 0
+foreach line $drawn {
+  if {!$in_obs} {
+    lappend lines $line
+    if {[string trim $line] eq "OBS"} {
+      set in_obs 1
+      foreach layer {M1 M2 M3 M4 M5 M6} {
+        lappend lines "    LAYER $layer ;" "     RECT  $cover ;"
+      }
+    }
+    continue
+  }
+  if {[string trim $line] eq "END"} {
+    lappend lines $line
+    set in_obs 0
+    continue
+  }
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set keep [expr {$layer in {M7 M8 M9}}]
+  }
+  if {$keep} {
+    lappend lines $line
+  }
+}
+set channel [open $views/$top.lef w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+
 # Netlist and constraints by mode
 write_verilog -remove_cells {FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_R} $views/$top.v
 foreach sdc [list $::env(SDC_FUNC) $::env(SDC_SHIFT)] {
