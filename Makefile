@@ -73,3 +73,4 @@ test: model-check cases-check assertion-bad latency-check signoff-function place
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco_layout.mk

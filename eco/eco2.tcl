@@ -1,0 +1,42 @@
+# ECO 2 on the ECO 1 layout: the GUARD flag. Its three flops join the clock
+# leaves and chains of the overrun flag's flops, beside which they sit.
+new_flop u_rate_controller.status_guard_set u_rate_controller.status_overrun_set
+new_flop u_reg_file.guard_set u_reg_file.overrun_set
+new_flop u_reg_file.guard u_reg_file.overrun
+
+# Set on a choice under the guard; pack_valid's D is the choice strobe with
+# the reset applied
+patch_input pack_valid_next 0 [pin_net u_rate_controller.pack_valid D]
+patch_input guard 0 [named_net eco1_guard]
+patch_output status_guard_set_next 0 u_rate_controller.status_guard_set D
+patch_input status_guard_set_n 0 [output_net u_rate_controller.status_guard_set]
+patch_output guard_set_next 0 u_reg_file.guard_set D
+
+# Sticky bit. The register file's local reset is the one flop besides the
+# status set, the flag, the status write and its data bit in the overrun
+# flag's fan-in; synthesis may have merged it with an equal register.
+set overrun_inputs {u_reg_file.overrun u_reg_file.overrun_set u_reg_file.status_write u_reg_file.write_data[0]}
+set reset_local {}
+foreach flop [fanin_flops u_reg_file.overrun D] {
+  if {[lsearch -exact $overrun_inputs $flop] < 0} {
+    lappend reset_local $flop
+  }
+}
+if {[llength $reset_local] != 1} {
+  error "eco2: the overrun flag's fan-in holds [llength $reset_local] other flops: $reset_local"
+}
+patch_input guard_set_n 0 [output_net u_reg_file.guard_set]
+patch_input guard_flag_n 0 [output_net u_reg_file.guard]
+patch_input reset_local_n 0 [output_net [lindex $reset_local 0]]
+patch_input status_write_n 0 [output_net u_reg_file.status_write]
+patch_input write_data_1_n 0 [output_net u_reg_file.write_data\[1\]]
+patch_output guard_flag_next 0 u_reg_file.guard D
+
+# GUARD on read data bit 1 of STATUS, and ID bit 5
+for {set bit 0} {$bit <= 15} {incr bit} {
+  patch_input addr_n $bit [output_net u_reg_port.addr_hold\[$bit\]]
+}
+patch_input rdata_1_base 0 [pin_net u_reg_port.rdata_hold\[1\] D]
+patch_output rdata_1 0 u_reg_port.rdata_hold\[1\] D
+patch_input rdata_5_base 0 [pin_net u_reg_port.rdata_hold\[5\] D]
+patch_output rdata_5 0 u_reg_port.rdata_hold\[5\] D

@@ -1,0 +1,50 @@
+# Functional ECOs on routed databases: the trial, ECO 1 on the base and
+# ECO 2 on ECO 1. Each runs flow/functional_eco.tcl with its table in eco/,
+# then the base's finish and views scripts in its own folder.
+
+ECO_START_trial := build/flow/base/8_final.odb
+ECO_START_eco1 := build/flow/base/8_final.odb
+ECO_START_eco2 := build/flow/eco1/8_final.odb
+ECO_THREADS ?= 8
+
+.PHONY: eco-trial eco-trial-report
+
+# $(1): the ECO's name
+define eco_layout
+$(1)_dir := build/flow/$(1)
+
+build/flow/$(1)/7_split.odb: FORCE
+	$$(call require,$$(ECO_START_$(1)),$$(if $$(filter eco2,$(1)),eco1-layout,finish))
+	@STAGE_KEY="threads $$(ECO_THREADS)" $$(STAGE) build/flow/$(1)/7_split.hash $$@ \
+	  $$(ECO_START_$(1)) $$(dir $$(ECO_START_$(1)))scan_chains.txt eco/$(1).tcl $$(wildcard eco/$(1)_patch.v) \
+	  flow/functional_eco.tcl flow/held_route.tcl flow/eco_patch.tcl $$(FLOW_OPENROAD) $$(FLOW_SDC) /opt/signoff/sdc.tcl \
+	  $$(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
+	  sh -c 'dir=build/flow/$(1); mkdir -p $$$$dir/reports; rm -f $$$$dir/reports/$(1).txt; \
+	         if [ -f eco/$(1)_patch.v ]; then RUN_DIR=$$$$dir ECO_PATCH=eco/$(1)_patch.v yosys -c flow/eco_patch.tcl > $$$$dir/$(1)_patch.log 2>&1 || \
+	           { tail -20 $$$$dir/$(1)_patch.log; exit 1; }; fi; \
+	         export RUN_DIR=$$$$dir ECO_NAME=$(1) ECO_START=$$(ECO_START_$(1)) THREADS=$$(ECO_THREADS); \
+	         ECO_STEP=edit $$(OPENROAD) flow/functional_eco.tcl > $$$$dir/$(1)_edit.log 2>&1 || { tail -20 $$$$dir/$(1)_edit.log; exit 1; }; \
+	         for round in 1 2 3 4 5 6; do \
+	           ECO_STEP=route ECO_ROUND=$$$$round $$(OPENROAD) flow/functional_eco.tcl > $$$$dir/$(1)_route_$$$$round.log 2>&1 || \
+	             { tail -20 $$$$dir/$(1)_route_$$$$round.log; exit 1; }; \
+	           ECO_STEP=check ECO_ROUND=$$$$round $$(OPENROAD) flow/functional_eco.tcl > $$$$dir/$(1)_check_$$$$round.log 2>&1; status=$$$$?; \
+	           test $$$$status -eq 3 || break; \
+	         done; \
+	         test $$$$status -eq 0 || { tail -20 $$$$dir/$(1)_check_$$$$round.log; exit 1; }; \
+	         ECO_STEP=extract $$(OPENROAD) flow/functional_eco.tcl > $$$$dir/$(1)_extract.log 2>&1 || { tail -20 $$$$dir/$(1)_extract.log; exit 1; }; \
+	         ECO_STEP=report ECO_CORNER=ss $$(OPENROAD) flow/functional_eco.tcl > $$$$dir/$(1)_report_ss.log 2>&1 & \
+	         ECO_STEP=report ECO_CORNER=ff $$(OPENROAD) flow/functional_eco.tcl > $$$$dir/$(1)_report_ff.log 2>&1; status=$$$$?; \
+	         wait $$$$! && test $$$$status -eq 0 || { tail -20 $$$$dir/$(1)_report_*.log; exit 1; }; \
+	         cat $$$$dir/reports/$(1).txt'
+endef
+
+$(foreach eco,trial eco1 eco2,$(eval $(call eco_layout,$(eco))))
+
+eco-trial: build/flow/trial/7_split.odb
+
+# Skew and port registers at SS and FF, and the clock slew at TT, on the trial
+eco-trial-report: eco-trial
+	CHECK_DB=build/flow/trial/7_split.odb RUN_DIR=build/flow/trial $(OPENROAD) scripts/clock_report.tcl > build/flow/trial/clock_report.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|insertion)" build/flow/trial/clock_report.log; \
+	  CHECK_DB=build/flow/trial/7_split.odb RUN_DIR=build/flow/trial ROOM_CORNER=tt $(OPENROAD) scripts/eco_room.tcl > build/flow/trial/room_tt.log 2>&1 || status=1; \
+	  sed -n '/slowest/,/^$$/p' build/flow/trial/reports/eco_room_tt.txt; exit $$status
