@@ -528,8 +528,11 @@ switch -- $step {
       puts $channel [list $name]
     }
     close $channel
+    # The clash check of the new cells against held wires applies to the
+    # start database's wires; later rounds hold wires that the router laid
+    # with the cells in place
     set new_cells {}
-    foreach name [read_changed_nets ${eco}_new_cells.txt] {
+    foreach name [expr {$round == 1 ? [read_changed_nets ${eco}_new_cells.txt] : {}}] {
       set box [[find_inst $name] getBBox]
       lappend new_cells [list $name [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     }
