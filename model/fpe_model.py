@@ -25,8 +25,9 @@ so that unit testbenches can compare against it:
     line_signature            signature of a line's words as the testbench computes it
     expectation_words         header, count and signature of every line
 
-Revisions: guard=True adds the end-of-line guard, flag=True also adds the
-GUARD status bit.
+Revisions: revision=1 adds the end-of-line guard and revision=2 also adds
+the GUARD status bit, and the ID tells them apart. guard=True and flag=True
+switch the two on alone, with the base ID.
 """
 
 from dataclasses import dataclass, field
@@ -61,6 +62,12 @@ COL_COEF_4_RESET = (192, 320, 320, 192)
 STATUS_OVERRUN = 0x1
 STATUS_GUARD = 0x2
 
+# ID bits of each revision
+ID_BASE = 0x46500100
+ID_GUARD = 0x10
+ID_FLAG = 0x20
+REVISION_ID = {0: 0, 1: ID_GUARD, 2: ID_GUARD | ID_FLAG}
+
 
 def signed12(value):
     value &= 0xFFF
@@ -93,11 +100,14 @@ class Settings:
 class Registers:
     """Configuration registers in clk_core and the frame snapshot."""
 
-    def __init__(self, num_quantizers=NUM_QUANTIZERS, flag=False):
+    def __init__(self, num_quantizers=NUM_QUANTIZERS, flag=False, revision=0):
         if not 2 <= num_quantizers <= 6:
             raise ValueError("NUM_QUANTIZERS must be 2 to 6")
+        if revision not in REVISION_ID:
+            raise ValueError("revision must be 0, 1 or 2")
         self.num_quantizers = num_quantizers
-        self.flag = flag
+        self.revision = revision
+        self.flag = flag or revision >= 2
         self.reset()
 
     def reset(self):
@@ -146,7 +156,7 @@ class Registers:
         addr &= 0xFFFF
         # nn of the ID is the candidate count itself, 0x04 for four
         if addr == ADDR_ID:
-            return 0x46500100 | self.num_quantizers
+            return ID_BASE | REVISION_ID[self.revision] | self.num_quantizers
         if addr == ADDR_CONTROL:
             return self.frame_lines
         if addr == ADDR_STATUS:
@@ -563,10 +573,11 @@ class Encoder:
     which is the panel format the decoder needs.
     """
 
-    def __init__(self, num_quantizers=NUM_QUANTIZERS, guard=False, flag=False):
+    def __init__(self, num_quantizers=NUM_QUANTIZERS, guard=False, flag=False, revision=0):
         self.num_quantizers = num_quantizers
-        self.guard = guard or flag
-        self.registers = Registers(num_quantizers, flag)
+        self.revision = revision
+        self.guard = guard or flag or revision >= 1
+        self.registers = Registers(num_quantizers, flag, revision)
         self.lines = []
         self.frames = []
         self._frame = None
