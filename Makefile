@@ -18,6 +18,9 @@ help:
 	@echo "make survivors      outputs of the surviving sign-off mutants and a control mutant against the RTL"
 	@echo "make latency-check  block latency on the bench runs with a checker bound in, and broken copies it must catch"
 	@echo "make place          synthesis, floorplan, power grid, scan and placement (FLOW_RUN=base)"
+	@echo "make eco-bench      bench runs on the patched copy of an ECO (ECO=eco1 or eco2, RUNS='...' for some)"
+	@echo "make eco-function   sign-off function checks of an ECO's patched copy (ECO=eco1 or eco2)"
+	@echo "make eco-test       cases, unit, bad-case, latency and sign-off bench checks of both ECOs"
 
 # Reference model
 model-check:
@@ -69,7 +72,8 @@ latency-check:
 	tests/latency/run.sh
 
 # The command that .ci/run calls
-test: model-check cases-check assertion-bad latency-check signoff-function place check-floorplan check-floorplan-bad signoff-early
+test: model-check cases-check assertion-bad latency-check signoff-function eco-test place check-floorplan check-floorplan-bad signoff-early
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco_function.mk
