@@ -209,7 +209,7 @@ frame in flight.
      - 31:0
      - read
      - 0x4650_01nn
-     - identification; nn is ``NUM_QUANTIZERS``
+     - identification; bits 3:0 are ``NUM_QUANTIZERS`` and bits 5:4 the revision (see Revisions)
    * - 0x0001
      - ``CONTROL``
      - 11:0
@@ -222,7 +222,7 @@ frame in flight.
      - read, write 1 to clear
      - 0
      - bit 0 ``OVERRUN`` (a packed line was cut at its limit), bit 1 ``GUARD``
-       (reserved in the base revision, reads 0)
+       (the end-of-line guard forced a block's choice, reads 0 before revision 2)
    * - 0x0003
      - ``BUDGET``
      - 10:0
@@ -269,9 +269,69 @@ frame in flight.
 Coefficients are 12-bit two's complement with 10 fractional bits and read
 back as written, zero-extended. The reset value of candidate i's step is
 2i + 1, which is 1 for the single programmable candidate of the shipped
-``NUM_QUANTIZERS`` = 2 (``ID`` reads 0x4650_0102), and the fields of candidates at or above
+``NUM_QUANTIZERS`` = 2, and the fields of candidates at or above
 ``NUM_QUANTIZERS`` - 1 read zero and ignore writes. The last candidate's step
 is fixed at 9 and has no field.
+
+Status bits
+-----------
+
+Both ``STATUS`` bits are sticky. The datapath sets ``OVERRUN`` when it cuts a
+packed line at its limit, and in revision 2 it sets ``GUARD`` for every block
+that the end-of-line guard meets, including a block whose lowest fitting
+candidate was the last one anyway. Software clears a bit by writing 1 to it
+(0x1 for ``OVERRUN``, 0x2 for ``GUARD``), and a write of 0 leaves the bit as it
+is. A clear takes effect in the core cycle in which the access is performed,
+so a guard event later in the same line sets ``GUARD`` again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``GUARD`` afterwards
+   * - A guarded block is chosen (revision 2)
+     - 1
+   * - Write of 0x2 to ``STATUS``
+     - 0
+   * - Write of 0x2 in the cycle of a guard event
+     - 1, the set wins
+   * - Core reset
+     - 0
+   * - Register-port reset
+     - unchanged
+   * - Any event in the base revision or revision 1
+     - 0, the bit has no set
+
+Revisions
+---------
+
+The block exists in three revisions. Each later one contains the earlier, and
+software tells them apart by bits 5:4 of ``ID``. The values below are for
+``NUM_QUANTIZERS`` = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - End-of-line guard
+     - ``GUARD`` bit
+     - ``OVERRUN`` bit
+   * - base
+     - 0x4650_0102
+     - no
+     - reads 0
+     - set by a cut line
+   * - 1 (ECO 1)
+     - 0x4650_0112 (bit 4)
+     - yes
+     - reads 0, also while the guard engages
+     - reads 0, because a guarded line is never cut
+   * - 2 (ECO 2)
+     - 0x4650_0132 (bits 4 and 5)
+     - yes
+     - set by each guarded block
+     - reads 0, because a guarded line is never cut
 
 Requests that meet
 ==================
@@ -281,7 +341,7 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A write to ``STATUS`` clears a bit in the cycle in which the datapath sets it
+   * - A write to ``STATUS`` clears a bit (``OVERRUN`` or ``GUARD``) in the cycle in which the datapath sets it
      - the set wins and the bit stays 1
    * - A write to a datapath setting and a TUSER beat
      - a write acknowledged before the TUSER beat transfers applies to that
@@ -306,7 +366,7 @@ Resets
 ======
 
 A core reset (``rst_core_n`` low) clears the datapath and the configuration
-registers to their reset values. From the edge on which it arrives until it is
+registers to their reset values, ``STATUS`` included. From the edge on which it arrives until it is
 released through the synchronizer, ``s_axis_tready`` and ``enc_valid`` are low,
 and the register port gives no new acknowledge. Both ready and valid are gated
 at their pins by the asynchronously asserted reset, so no transfer completes in
@@ -322,7 +382,8 @@ synchronizer, so after ``rst_core_n`` rises ``s_axis_tready`` and ``enc_valid``
 stay low for at least the next two ``clk_core`` edges.
 
 A register-port reset (``rst_reg_n`` low) withdraws the request and drops
-``reg_ack``, and leaves the datapath running with its current settings. An
+``reg_ack``, and leaves the datapath running with its current settings and
+``STATUS`` as it is. An
 access that the core has already performed stays performed, and its
 acknowledge is lost. A new request is taken once the core's acknowledge of the
 old one has returned to zero.

@@ -334,6 +334,13 @@ the bits-left and blocks-left registers and the reserved status bit with its
 read path, so the guard is a comparator and a forced choice and the flag is one
 flop.
 
+The block has three revisions. The base revision has neither the guard nor
+the flag, revision 1 adds the guard and revision 2 adds the guard and
+``GUARD``. Software tells them apart by ``ID`` bit 4 (guard) and bit 5
+(``GUARD``), and the reference model takes the revision as its ``revision``
+setting (0, 1 or 2). With the guard no line is cut, so ``OVERRUN`` stays 0 in
+revisions 1 and 2.
+
 A block's choice depends on the bits spent through the block before it, and a
 block lasts four cycles, so that loop closes in at most four cycles. It is
 built as one.
