@@ -1,5 +1,6 @@
 #!/bin/bash
-# Broken copies of a patched tree that its bench runs must catch, with the RTL assertions left out
+# Broken copies of a patched tree that its bench runs must catch, with the RTL assertions left out unless a case
+# asks for them with '# assertions: on'
 # Usage: eco/bad_cases.sh TREE (a patched copy, such as build/eco/eco1/src)
 tree=${1:?usage: eco/bad_cases.sh TREE}
 cd "$tree" || exit 1
@@ -11,9 +12,9 @@ scripts=(tests/cases/eco_bad/*.py)
 [ ${#scripts[@]} -gt 0 ] || { echo "no bad cases in $tree/tests/cases/eco_bad"; exit 1; }
 
 build_bench() {
-  local rtl=$1 obj=$2
+  local rtl=$1 obj=$2 assertions=${3:---no-assert}
   local sources=("$rtl/fpe_pkg.sv" $(ls "$rtl"/*.sv | grep -v '/fpe_pkg.sv$') tb/models/*.sv tb/fpe_encoder_tb.sv)
-  verilator --binary --timing --no-assert -Wno-fatal -j 4 --top-module fpe_encoder_tb -Mdir "$obj" "${sources[@]}" \
+  verilator --binary --timing $assertions -Wno-fatal -j 4 --top-module fpe_encoder_tb -Mdir "$obj" "${sources[@]}" \
     > "$obj.log" 2>&1
 }
 
@@ -49,6 +50,8 @@ for case in "${scripts[@]}"; do
   folder=$build/$name
   expect=$(sed -n '1s/^# expect: //p' "$case")
   run=$(sed -n '2s/^# run: //p' "$case")
+  assertions=--no-assert
+  sed -n '3p' "$case" | grep -qx '# assertions: on' && assertions=--assert
   if [ -z "$expect" ] || [ -z "$run" ]; then
     echo "$name: MISS, no '# expect:' first line or '# run:' second line"
     failed=1
@@ -61,12 +64,12 @@ for case in "${scripts[@]}"; do
     failed=1
     continue
   fi
-  if ! build_bench "$folder/rtl" "$folder/obj"; then
+  if ! build_bench "$folder/rtl" "$folder/obj" $assertions; then
     echo "$name: MISS, the bench did not build (see $tree/$folder/obj.log)"
     failed=1
     continue
   fi
   "$folder/obj/Vfpe_encoder_tb" +test="$run" +period_ns=0.943 > "$folder/$run.log" 2>&1
-  check_failed "$name ($run)" "$folder/$run.log" "$expect" || failed=1
+  check_failed "$name ($run, ${assertions#--})" "$folder/$run.log" "$expect" || failed=1
 done
 exit $failed

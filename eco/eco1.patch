@@ -415,28 +415,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  REGISTER_ADDRESSES = ([fm.ADDR_ID, fm.ADDR_CONTROL, fm.ADDR_STATUS, fm.ADDR_BUDGET, fm.ADDR_STEPS, fm.ADDR_DENSITY]
                        + [fm.ADDR_ROW_COEF_2 + i for i in range(6)]
-diff -ruN a/tests/cases/assertion_bad/rate_controller_guard_removed.py b/tests/cases/assertion_bad/rate_controller_guard_removed.py
---- a/tests/cases/assertion_bad/rate_controller_guard_removed.py
-+++ b/tests/cases/assertion_bad/rate_controller_guard_removed.py
-@@ -0,0 +1,18 @@
-+# expect: fpe_rate_controller.sv:305: Assertion failed
-+# The fit test no longer looks at the guard, so a block that the guard should force to the last candidate takes the lowest one that fits.
-+import pathlib
-+import shutil
-+import sys
-+
-+source, target = (pathlib.Path(folder) for folder in sys.argv[1:3])
-+target.mkdir(parents=True, exist_ok=True)
-+for file in source.glob("*.sv"):
-+    shutil.copy(file, target)
-+path = target / "fpe_rate_controller.sv"
-+text = path.read_text()
-+
-+# Same line count, so the assertion keeps its line number
-+old = "    fit_any_next = allowance >= 18'd64 && !guard_next;\n"
-+if text.count(old) != 1:
-+    sys.exit(f"rate_controller_guard_removed: expected one {old!r} in {path}")
-+path.write_text(text.replace(old, "    fit_any_next = allowance >= 18'd64;\n"))
 diff -ruN a/tests/cases/assertion_bad/rate_controller_state_lag.py b/tests/cases/assertion_bad/rate_controller_state_lag.py
 --- a/tests/cases/assertion_bad/rate_controller_state_lag.py
 +++ b/tests/cases/assertion_bad/rate_controller_state_lag.py
@@ -953,6 +931,30 @@ diff -ruN a/tests/cases/budget_min.sts b/tests/cases/budget_min.sts
 @@ -1 +1 @@
 -00000001
 +00000000
+diff -ruN a/tests/cases/eco_bad/guard_assertion.py b/tests/cases/eco_bad/guard_assertion.py
+--- a/tests/cases/eco_bad/guard_assertion.py
++++ b/tests/cases/eco_bad/guard_assertion.py
+@@ -0,0 +1,20 @@
++# expect: fpe_rate_controller.sv:305: Assertion failed
++# run: budget_mid
++# assertions: on
++# The fit test no longer looks at the guard, so a block that the guard should force to the last candidate takes the lowest one that fits, and the guard assertion trips.
++import pathlib
++import shutil
++import sys
++
++source, target = (pathlib.Path(folder) for folder in sys.argv[1:3])
++target.mkdir(parents=True, exist_ok=True)
++for file in source.glob("*.sv"):
++    shutil.copy(file, target)
++path = target / "fpe_rate_controller.sv"
++text = path.read_text()
++
++# Same line count, so the assertion keeps its line number
++old = "    fit_any_next = allowance >= 18'd64 && !guard_next;\n"
++if text.count(old) != 1:
++    sys.exit(f"guard_assertion: expected one {old!r} in {path}")
++path.write_text(text.replace(old, "    fit_any_next = allowance >= 18'd64;\n"))
 diff -ruN a/tests/cases/eco_bad/guard_bound_short.py b/tests/cases/eco_bad/guard_bound_short.py
 --- a/tests/cases/eco_bad/guard_bound_short.py
 +++ b/tests/cases/eco_bad/guard_bound_short.py

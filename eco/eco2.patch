@@ -49,15 +49,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  SEPARATOR = 0xFFFFFFFFFFFFFFFE
  END_OF_LINES = 0xFFFFFFFFFFFFFFFF
-diff -ruN a/tests/cases/assertion_bad/rate_controller_guard_removed.py b/tests/cases/assertion_bad/rate_controller_guard_removed.py
---- a/tests/cases/assertion_bad/rate_controller_guard_removed.py
-+++ b/tests/cases/assertion_bad/rate_controller_guard_removed.py
-@@ -1,4 +1,4 @@
--# expect: fpe_rate_controller.sv:305: Assertion failed
-+# expect: fpe_rate_controller.sv:304: Assertion failed
- # The fit test no longer looks at the guard, so a block that the guard should force to the last candidate takes the lowest one that fits.
- import pathlib
- import shutil
 diff -ruN a/tests/cases/assertion_bad/rate_controller_state_lag.py b/tests/cases/assertion_bad/rate_controller_state_lag.py
 --- a/tests/cases/assertion_bad/rate_controller_state_lag.py
 +++ b/tests/cases/assertion_bad/rate_controller_state_lag.py
@@ -251,6 +242,15 @@ diff -ruN a/tests/cases/eco_bad/flag_removed.py b/tests/cases/eco_bad/flag_remov
 +if text.count(old) != 1:
 +    sys.exit(f"flag_removed: expected one {old!r} in {path}")
 +path.write_text(text.replace(old, "      status_guard_set <= 1'b0;\n"))
+diff -ruN a/tests/cases/eco_bad/guard_assertion.py b/tests/cases/eco_bad/guard_assertion.py
+--- a/tests/cases/eco_bad/guard_assertion.py
++++ b/tests/cases/eco_bad/guard_assertion.py
+@@ -1,4 +1,4 @@
+-# expect: fpe_rate_controller.sv:305: Assertion failed
++# expect: fpe_rate_controller.sv:304: Assertion failed
+ # run: budget_mid
+ # assertions: on
+ # The fit test no longer looks at the guard, so a block that the guard should force to the last candidate takes the lowest one that fits, and the guard assertion trips.
 diff -ruN a/tests/cases/reg_snapshot.sts b/tests/cases/reg_snapshot.sts
 --- a/tests/cases/reg_snapshot.sts
 +++ b/tests/cases/reg_snapshot.sts

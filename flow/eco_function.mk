@@ -27,13 +27,15 @@ eco-latency: eco-src
 	cp scripts/assertion_bad.sh $(ECO_SRC)/scripts/
 	$(ECO_SRC)/scripts/assertion_bad.sh
 
-# Register file unit bench, then a copy whose status set comes a cycle early, which it must catch
+# Register port and file unit bench, then a run whose status sets come a cycle before the clear. There the
+# clear wins, and the GUARD read after it must show the miss.
 eco-unit: eco-src
 	$(MAKE) -C $(ECO_SRC)/tests/unit/control reg
 	@log=$(ECO_SRC)/build/ctrl/regport/break_status.log; \
 	  $(ECO_SRC)/build/ctrl/regport/obj_dir/tb_reg_port +break=status +verilator+rand+reset+2 > $$log 2>&1; \
-	  if grep -q '^PASS' $$log; then echo "break=status: MISS, the unit bench passed"; exit 1; fi; \
-	  echo "break=status: ok, $$(grep -m1 '^ERROR' $$log)"
+	  miss=$$(grep -m1 '^ERROR .*read 00000002: 00000000, expected 00000002' $$log); \
+	  if grep -q '^PASS' $$log || [ -z "$$miss" ]; then echo "break=status: MISS, no GUARD error"; exit 1; fi; \
+	  echo "break=status: ok, $$miss"
 
 eco-bad: eco-src
 	eco/bad_cases.sh $(ECO_SRC)
