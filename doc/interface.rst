@@ -341,7 +341,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A write to ``STATUS`` clears a bit (``OVERRUN`` or ``GUARD``) in the cycle in which the datapath sets it
+   * - A write to ``STATUS`` clears a bit (``OVERRUN`` or ``GUARD``) in the
+       cycle in which the datapath sets it
      - the set wins and the bit stays 1
    * - A write to a datapath setting and a TUSER beat
      - a write acknowledged before the TUSER beat transfers applies to that
@@ -366,9 +367,9 @@ Resets
 ======
 
 A core reset (``rst_core_n`` low) clears the datapath and the configuration
-registers to their reset values, ``STATUS`` included. From the edge on which it arrives until it is
-released through the synchronizer, ``s_axis_tready`` and ``enc_valid`` are low,
-and the register port gives no new acknowledge. Both ready and valid are gated
+registers to their reset values, ``STATUS`` included. From the edge on which it
+arrives until it is released through the synchronizer, ``s_axis_tready`` and
+``enc_valid`` are low, and the register port gives no new acknowledge. Both ready and valid are gated
 at their pins by the asynchronously asserted reset, so no transfer completes in
 the cycle in which the reset arrives. After a core reset the block drops beats
 until the first TUSER beat, and frames and packed lines start afresh. The
@@ -383,9 +384,8 @@ stay low for at least the next two ``clk_core`` edges.
 
 A register-port reset (``rst_reg_n`` low) withdraws the request and drops
 ``reg_ack``, and leaves the datapath running with its current settings and
-``STATUS`` as it is. An
-access that the core has already performed stays performed, and its
-acknowledge is lost. A new request is taken once the core's acknowledge of the
+``STATUS`` as it is. An access that the core has already performed stays
+performed, and its acknowledge is lost. A new request is taken once the core's acknowledge of the
 old one has returned to zero.
 
 The address, write-data and read-data holding registers have no reset, so a
