@@ -38,7 +38,35 @@ build/flow/$(1)/7_split.odb: FORCE
 	         cat $$$$dir/reports/$(1).txt'
 endef
 
+# A make of the base's stages in an ECO's folder (FLOW_RUN=eco1, for the
+# synthesis of the patched RTL) must not see these rules
+ifeq ($(FLOW_RUN),base)
 $(foreach eco,trial eco1 eco2,$(eval $(call eco_layout,$(eco))))
+
+# The patched RTL synthesized by the base's script, for the equivalence
+# check; then fill, GDS and views by the base's scripts in the ECO's folder
+define eco_products
+build/flow/$(1)/1_synth.v: FORCE
+	@$$(MAKE) --no-print-directory eco-src ECO=$(1)
+	@$$(MAKE) --no-print-directory synth FLOW_RUN=$(1) FLOW_RTL="$$(patsubst rtl/%,build/eco/$(1)/src/rtl/%,$$(FLOW_RTL))"
+
+build/flow/$(1)/8_final.gds: build/flow/$(1)/7_split.odb FORCE
+	@$$(STAGE) build/flow/$(1)/8_final.hash $$@ \
+	  $$< build/flow/$(1)/7_split.spef flow/finish.tcl flow/grid_stacks.tcl $$(FLOW_OPENROAD) $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -- \
+	  sh -c 'RUN_DIR=build/flow/$(1) $$(OPENROAD) flow/finish.tcl > build/flow/$(1)/8_final.log 2>&1 || { tail -20 build/flow/$(1)/8_final.log; exit 1; }'
+
+build/flow/$(1)/views/fpe_encoder.lef: build/flow/$(1)/8_final.gds FORCE
+	@$$(STAGE) build/flow/$(1)/views.hash $$@ \
+	  build/flow/$(1)/8_final.odb build/flow/$(1)/8_final.spef flow/views.tcl $$(FLOW_OPENROAD) $$(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  sh -c 'for corner in ff tt ss; do RUN_DIR=build/flow/$(1) VIEW_CORNER=$$$$corner $$(OPENROAD) flow/views.tcl > build/flow/$(1)/views_$$$$corner.log 2>&1 || \
+	         { tail -20 build/flow/$(1)/views_$$$$corner.log; exit 1; }; done'
+
+.PHONY: $(1)-layout
+$(1)-layout: build/flow/$(1)/1_synth.v build/flow/$(1)/views/fpe_encoder.lef
+endef
+
+$(foreach eco,eco1 eco2,$(eval $(call eco_products,$(eco))))
+endif
 
 eco-trial: build/flow/trial/7_split.odb
 

@@ -7,6 +7,15 @@ synth = "build/flow/base/1_synth.v"
 odb = "build/flow/base/8_final.odb"
 gds = "build/flow/base/8_final.gds"
 
+# Committed hand-off views equal the ones the build writes
+[[rebuilt]]
+committed = "views/base/fpe_encoder.lef"
+built = "build/flow/base/views/fpe_encoder.lef"
+
+[[rebuilt]]
+committed = "views/base/fpe_encoder_*.lib"
+built = "build/flow/base/views/fpe_encoder_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fpe_encoder_func.sdc"]

@@ -7,6 +7,22 @@ synth = "build/flow/eco1/1_synth.v"
 odb = "build/flow/eco1/8_final.odb"
 gds = "build/flow/eco1/8_final.gds"
 
+# The routed database that the ECO script starts from
+[frozen]
+start = "build/flow/base/8_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER*"]
+reason = "filler gives way to the new cells, which take free sites and move no base cell; the ECO adds no flop"
+
+# Committed hand-off views equal the ones this revision's build writes
+[[rebuilt]]
+committed = "views/eco1/fpe_encoder.lef"
+built = "build/flow/eco1/views/fpe_encoder.lef"
+
+[[rebuilt]]
+committed = "views/eco1/fpe_encoder_*.lib"
+built = "build/flow/eco1/views/fpe_encoder_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fpe_encoder_func.sdc"]
