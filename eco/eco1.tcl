@@ -12,9 +12,7 @@ patch_output fit_any_next 0 u_rate_controller.fit_any D
 # The guard's net, named for ECO 2
 patch_output guard 0
 
-# ID bit 4 on the read data of address 0
-for {set bit 0} {$bit <= 15} {incr bit} {
-  patch_input addr_n $bit [output_net u_reg_port.addr_hold\[$bit\]]
-}
+# ID bit 4 on the read data of address 0, whose decode is read data bit 20
+patch_input rdata_20_base 0 [pin_net u_reg_port.rdata_hold\[20\] D]
 patch_input rdata_4_base 0 [pin_net u_reg_port.rdata_hold\[4\] D]
 patch_output rdata_4 0 u_reg_port.rdata_hold\[4\] D

@@ -8,7 +8,7 @@ module eco1_patch (
   output logic        fit_any_next,
   output logic        guard,
 
-  input  logic [15:0] addr_n,
+  input  logic        rdata_20_base,
   input  logic        rdata_4_base,
   output logic        rdata_4
 );
@@ -23,6 +23,7 @@ module eco1_patch (
   assign guard = {1'b0, bits_left_words} < {3'b0, blocks_left} + 11'd4;
   assign fit_any_next = fit_any_base && !guard;
 
-  assign rdata_4 = rdata_4_base || addr_n == 16'hFFFF;
+  // Only ID sets read data bit 20, so that bit is the decode of address 0
+  assign rdata_4 = rdata_4_base || rdata_20_base;
 
 endmodule

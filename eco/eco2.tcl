@@ -38,5 +38,6 @@ for {set bit 0} {$bit <= 15} {incr bit} {
 }
 patch_input rdata_1_base 0 [pin_net u_reg_port.rdata_hold\[1\] D]
 patch_output rdata_1 0 u_reg_port.rdata_hold\[1\] D
+patch_input rdata_20_base 0 [pin_net u_reg_port.rdata_hold\[20\] D]
 patch_input rdata_5_base 0 [pin_net u_reg_port.rdata_hold\[5\] D]
 patch_output rdata_5 0 u_reg_port.rdata_hold\[5\] D

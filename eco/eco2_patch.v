@@ -17,6 +17,7 @@ module eco2_patch (
   output logic        guard_flag_next,
 
   input  logic [15:0] addr_n,
+  input  logic        rdata_20_base,
   input  logic        rdata_1_base,
   input  logic        rdata_5_base,
   output logic        rdata_1,
@@ -34,7 +35,8 @@ module eco2_patch (
   assign guard_flag = !guard_flag_n;
   assign guard_flag_next = reset_local_n && (!guard_set_n || (guard_flag && !(!status_write_n && !write_data_1_n)));
 
-  assign address_id = addr_n == 16'hFFFF;
+  // Only ID sets read data bit 20, so that bit is the decode of address 0
+  assign address_id = rdata_20_base;
   assign address_status = addr_n == 16'hFFFD;
   assign rdata_1 = rdata_1_base || (address_status && guard_flag);
   assign rdata_5 = rdata_5_base || address_id;

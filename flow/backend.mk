@@ -239,7 +239,8 @@ grid-stacks-bad:
 
 # Whole sign-off from a clean checkout: every stage to the views, the
 # sign-off command, then the project's own checks on the final layout and
-# their bad cases. Every part runs, and the target fails if any part failed.
+# their bad cases; then ECO 1 on the base and ECO 2 on ECO 1, each signed
+# off and checked. Every part runs, and the target fails if any part failed.
 SIGNOFF_OUT ?= build/signoff/full
 FINAL_CHECKS = check-final-floorplan m7-tracks grid-stacks clock-report vt-share scan-shift reset-xcheck \
                m7-tracks-bad grid-stacks-bad clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad
@@ -253,6 +254,8 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 signoff-checks: CHECK_STAGE = 8_final

@@ -76,3 +76,23 @@ eco-trial-report: eco-trial
 	  status=$$?; grep -E "^(PASS|FAIL|insertion)" build/flow/trial/clock_report.log; \
 	  CHECK_DB=build/flow/trial/7_split.odb RUN_DIR=build/flow/trial ROOM_CORNER=tt $(OPENROAD) scripts/eco_room.tcl > build/flow/trial/room_tt.log 2>&1 || status=1; \
 	  sed -n '/slowest/,/^$$/p' build/flow/trial/reports/eco_room_tt.txt; exit $$status
+
+# Sign-off of an ECO's final layout, then the own checks on it: skew and port
+# registers, reserved M7 tracks, SLVT share, scan shift through every chain
+# with the new flops in it, and the four-state reset check on its netlist
+ECO_CHECKS = m7-tracks clock-report vt-share scan-shift
+
+.PHONY: signoff-eco1 signoff-eco2 eco-checks-eco1 eco-checks-eco2
+
+signoff-eco1 signoff-eco2: signoff-%: %-layout
+	@mkdir -p build/signoff; status=0; \
+	signoff run signoff/fpe_encoder_$*.toml --out build/signoff/$* > build/signoff/$*.log 2>&1 || status=1; \
+	tail -1 build/signoff/$*.log; \
+	$(MAKE) --no-print-directory eco-checks-$* || status=1; \
+	exit $$status
+
+eco-checks-eco1 eco-checks-eco2: eco-checks-%:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) FLOW_RUN=$* CHECK_STAGE=8_final || status=1; \
+	sh scripts/reset_xcheck.sh build/flow/$*/8_final.v build/backflow/$*/reset_xcheck_final || status=1; \
+	exit $$status
