@@ -331,8 +331,9 @@ the last candidate. Since every later block then costs at most 64 bits with its
 fill, a guarded line never passes its limit. The second ECO adds the sticky
 status bit ``GUARD``, set whenever the guard engages. The base revision keeps
 the bits-left and blocks-left registers and the reserved status bit with its
-read path, so the guard is a comparator and a forced choice and the flag is one
-flop.
+read path, so the guard is a comparator on the fit test, and the flag needs
+only its set register in the rate controller, the register file's copy of it
+and the sticky bit.
 
 The block has three revisions. The base revision has neither the guard nor
 the flag, revision 1 adds the guard and revision 2 adds the guard and

@@ -13,6 +13,17 @@ patch_output fit_any_next 0 u_rate_controller.fit_any D
 patch_output guard 0
 
 # ID bit 4 on the read data of address 0, whose decode is read data bit 20
-patch_input rdata_20_base 0 [pin_net u_reg_port.rdata_hold\[20\] D]
+# Read data bits 20, 22, 25, 26 and 30 hold the same decode, and synthesis
+# keeps one register of them
+set id_only {}
+foreach bit {20 22 25 26 30} {
+  if {![catch {find_inst u_reg_port.rdata_hold\[$bit\]}]} {
+    lappend id_only $bit
+  }
+}
+if {![llength $id_only]} {
+  error "$eco: no register holds read data bit 20, 22, 25, 26 or 30"
+}
+patch_input rdata_20_base 0 [pin_net u_reg_port.rdata_hold\[[lindex $id_only 0]\] D]
 patch_input rdata_4_base 0 [pin_net u_reg_port.rdata_hold\[4\] D]
 patch_output rdata_4 0 u_reg_port.rdata_hold\[4\] D

@@ -38,6 +38,17 @@ for {set bit 0} {$bit <= 15} {incr bit} {
 }
 patch_input rdata_1_base 0 [pin_net u_reg_port.rdata_hold\[1\] D]
 patch_output rdata_1 0 u_reg_port.rdata_hold\[1\] D
-patch_input rdata_20_base 0 [pin_net u_reg_port.rdata_hold\[20\] D]
+# Read data bits 20, 22, 25, 26 and 30 hold the same decode, and synthesis
+# keeps one register of them
+set id_only {}
+foreach bit {20 22 25 26 30} {
+  if {![catch {find_inst u_reg_port.rdata_hold\[$bit\]}]} {
+    lappend id_only $bit
+  }
+}
+if {![llength $id_only]} {
+  error "$eco: no register holds read data bit 20, 22, 25, 26 or 30"
+}
+patch_input rdata_20_base 0 [pin_net u_reg_port.rdata_hold\[[lindex $id_only 0]\] D]
 patch_input rdata_5_base 0 [pin_net u_reg_port.rdata_hold\[5\] D]
 patch_output rdata_5 0 u_reg_port.rdata_hold\[5\] D
