@@ -332,8 +332,7 @@ fill, a guarded line never passes its limit. The second ECO adds the sticky
 status bit ``GUARD``, set whenever the guard engages. The base revision keeps
 the bits-left and blocks-left registers and the reserved status bit with its
 read path, so the guard is a comparator on the fit test, and the flag needs
-only its set register in the rate controller, the register file's copy of it
-and the sticky bit.
+two flops, its set in the rate controller and the register file's copy of it.
 
 The block has three revisions. The base revision has neither the guard nor
 the flag, revision 1 adds the guard and revision 2 adds the guard and

@@ -1,8 +1,9 @@
-# ECO 2 on the ECO 1 layout: the GUARD flag. Its three flops join the clock
-# leaves and chains of the overrun flag's flops, beside which they sit.
+# ECO 2 on the ECO 1 layout: the GUARD flag. The base keeps the sticky bit
+# (u_reg_file.guard) with its clear and read path; its two new flops join the
+# clock leaves and chains of the overrun flag's set flops, beside which they
+# sit.
 new_flop u_rate_controller.status_guard_set u_rate_controller.status_overrun_set
 new_flop u_reg_file.guard_set u_reg_file.overrun_set
-new_flop u_reg_file.guard u_reg_file.overrun
 
 # Set on a choice under the guard; pack_valid's D is the choice strobe with
 # the reset applied
@@ -12,9 +13,9 @@ patch_output status_guard_set_next 0 u_rate_controller.status_guard_set D
 patch_input status_guard_set_n 0 [output_net u_rate_controller.status_guard_set]
 patch_output guard_set_next 0 u_reg_file.guard_set D
 
-# Sticky bit. The register file's local reset is the one flop besides the
-# status set, the flag, the status write and its data bit in the overrun
-# flag's fan-in; synthesis may have merged it with an equal register.
+# The sticky bit's set. The register file's local reset is the one flop
+# besides the status set, the flag, the status write and its data bit in the
+# overrun flag's fan-in; synthesis may have merged it with an equal register.
 set overrun_inputs {u_reg_file.overrun u_reg_file.overrun_set u_reg_file.status_write u_reg_file.write_data[0]}
 set reset_local {}
 foreach flop [fanin_flops u_reg_file.overrun D] {
@@ -26,20 +27,12 @@ if {[llength $reset_local] != 1} {
   error "eco2: the overrun flag's fan-in holds [llength $reset_local] other flops: $reset_local"
 }
 patch_input guard_set_n 0 [output_net u_reg_file.guard_set]
-patch_input guard_flag_n 0 [output_net u_reg_file.guard]
 patch_input reset_local_n 0 [output_net [lindex $reset_local 0]]
-patch_input status_write_n 0 [output_net u_reg_file.status_write]
-patch_input write_data_1_n 0 [output_net u_reg_file.write_data\[1\]]
+patch_input guard_flag_base 0 [pin_net u_reg_file.guard D]
 patch_output guard_flag_next 0 u_reg_file.guard D
 
-# GUARD on read data bit 1 of STATUS, and ID bit 5
-for {set bit 0} {$bit <= 15} {incr bit} {
-  patch_input addr_n $bit [output_net u_reg_port.addr_hold\[$bit\]]
-}
-patch_input rdata_1_base 0 [pin_net u_reg_port.rdata_hold\[1\] D]
-patch_output rdata_1 0 u_reg_port.rdata_hold\[1\] D
-# Read data bits 20, 22, 25, 26 and 30 hold the same decode, and synthesis
-# keeps one register of them
+# ID bit 5. Read data bits 20, 22, 25, 26 and 30 hold the same decode of
+# address 0, and synthesis keeps one register of them.
 set id_only {}
 foreach bit {20 22 25 26 30} {
   if {![catch {find_inst u_reg_port.rdata_hold\[$bit\]}]} {

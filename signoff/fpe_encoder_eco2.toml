@@ -11,8 +11,8 @@ gds = "build/flow/eco2/8_final.gds"
 [frozen]
 start = "build/flow/eco1/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*", "u_rate_controller.status_guard_set", "u_reg_file.guard_set", "u_reg_file.guard"]
-reason = "filler gives way to the new cells, which take free sites and move no base cell; the three GUARD flops are new sinks of existing clock leaves"
+except = ["FILLER*", "u_rate_controller.status_guard_set", "u_reg_file.guard_set"]
+reason = "filler gives way to the new cells, which take free sites and move no base cell; the GUARD flag's set flop and its register-file copy are new sinks of existing clock leaves"
 
 # Committed hand-off views equal the ones this revision's build writes
 [[rebuilt]]
