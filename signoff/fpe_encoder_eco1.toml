@@ -11,8 +11,15 @@ gds = "build/flow/eco1/8_final.gds"
 [frozen]
 start = "build/flow/base/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "filler gives way to the new cells, which take free sites and move no base cell; the ECO adds no flop"
+
+# The requirements' bounds on an ECO; fill is not counted
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 1000
 
 # Committed hand-off views equal the ones this revision's build writes
 [[rebuilt]]

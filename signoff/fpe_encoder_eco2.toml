@@ -11,8 +11,17 @@ gds = "build/flow/eco2/8_final.gds"
 [frozen]
 start = "build/flow/eco1/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*", "u_rate_controller.status_guard_set", "u_reg_file.guard_set"]
-reason = "filler gives way to the new cells, which take free sites and move no base cell; the GUARD flag's set flop and its register-file copy are new sinks of existing clock leaves"
+except = ["u_rate_controller.status_guard_set", "u_reg_file.guard_set"]
+reason = "the GUARD flag's set flop and its register-file copy are new sinks of existing clock leaves"
+
+# The requirements' bounds on an ECO; fill is not counted
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 1000
 
 # Committed hand-off views equal the ones this revision's build writes
 [[rebuilt]]
