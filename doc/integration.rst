@@ -22,12 +22,19 @@ M7 wires never use those tracks.
 Power
 =====
 
-The block's supply pins are its M8 and M9 straps (``VDD``, ``VSS``), and it
-uses no M7 power. The 3% static IR-drop limit at SS is shared between the
-levels, because their drops add. The block keeps its own drop within 1.5% of
-0.63 V (9.5 mV), with 3 mW counted for each of its ten SRAMs, so the bridge's
-grid from its bumps to the block's M9 straps must keep its drop within the
-other 1.5%.
+The block's supply pins are its M9 straps, 15 for ``VDD`` and 15 for
+``VSS``, each 1.6 um wide and running the block's full height (1.611 to
+160.659 um), 21.5 um apart for each net. M8 straps under them join the
+block's grid below and are not pins, and the block uses no M7 power. The
+bridge connects its own grid to the M9 straps along their length. The 3%
+static IR-drop limit at SS is shared between the levels, because their drops
+add. The block keeps its own drop, measured from its M9 straps held at the
+supply, within 1.5% of 0.63 V (9.5 mV), so the bridge's grid from its bumps
+to the block's straps must keep its drop within the other 1.5%. Sign-off reads
+0.56% (VDD) and 0.55% (VSS) on every revision, with each SRAM counted at
+6 mW (its model's 3 mW and another 3 mW that the limits add), so the figure
+is pessimistic. The worst nodes lie among the largest clock buffers
+(``runs/r15_base_closure.rst``).
 
 Clocks and resets
 =================
@@ -54,7 +61,8 @@ Scan
 inverted output, so a chain inverts its data at each flop. The bridge's test
 controller must allow for that or use the chain order that the flow writes
 (``build/flow/base/scan_chains.txt``, each chain's flops from ``scan_in`` to
-``scan_out``).
+``scan_out``; each ECO revision writes its own in ``build/flow/eco1`` and
+``build/flow/eco2``).
 
 Timing budgets at the pins
 ==========================
@@ -98,7 +106,12 @@ Hand-off views
 ==============
 
 ``make views`` writes the views below into ``build/flow/base/views`` from the
-final database. They are build products and are not committed.
+final database, and ``make eco1-layout`` and ``make eco2-layout`` write each
+ECO revision's into its own folder. The abstract and the three timing models
+of each revision are committed under ``views/``; sign-off's ``rebuilt`` check
+holds them equal to the build's. The abstract covers M1 to M6 with one
+obstruction each and gives the pins and the M7 to M9 shapes as drawn, so the
+reserved M7 tracks stay free. The rest are build products.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +133,7 @@ final database. They are build products and are not committed.
      - without fill and tap cells
    * - Parasitics
      - ``fpe_encoder.spef``
-     - the route stage's extraction
+     - the final layout's extraction, which every timing model reads
    * - Constraints
      - ``fpe_encoder_func.sdc``, ``fpe_encoder_shift.sdc``
      - as the block was built and signed off
@@ -130,3 +143,66 @@ loaded, because with several loaded the fast model takes the slow
 clock-to-output delays and hides hold at the top. The clock ports have no driving cell in the
 models, since one would be counted into every arc. The SRAMs have only a
 typical view, so the models' arcs through them are estimates.
+
+Revisions
+=========
+
+The block ships in three revisions, which the bridge places the same way.
+They share the outline, the pins, the clock tree and the power grid, and
+differ only in a few cells near the rate controller and the register file.
+Software tells them apart by ``ID`` bits 5:4 (:doc:`interface`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO 1
+     - ECO 2
+   * - Change
+     - none
+     - end-of-line guard, ``ID`` bit 4
+     - ``GUARD`` flag, ``ID`` bit 5
+   * - ``ID``
+     - 0x4650_0102
+     - 0x4650_0112
+     - 0x4650_0132
+   * - Cells added to the layout it starts from
+     - 
+     - 36 logic cells
+     - 5 logic cells, 2 scan flops, 4 buffers
+   * - ``clk_core`` insertion at SS, mean over all registers (own clock report)
+     - 383.9 ps
+     - 383.9 ps
+     - 383.9 ps
+   * - ``clk_core`` insertion at FF, mean
+     - 222.2 ps
+     - 222.2 ps
+     - 222.2 ps
+   * - Port registers' worst distance from that mean, SS / FF
+     - 10.4 / 19.1 ps
+     - 10.5 / 19.1 ps
+     - 10.5 / 19.1 ps
+   * - Worst hold, SS / FF (sign-off)
+     - +7.2 / +9.8 ps
+     - see ``runs/r16_eco1.rst``
+     - +7.6 / +9.6 ps
+   * - Scan chain lengths (chains 0 to 7, chain 8)
+     - 1,607 to 1,608, 120
+     - as base
+     - chain 4 has 1,609
+   * - Hand-off views
+     - ``views/base``
+     - ``views/eco1``
+     - ``views/eco2``
+   * - Rebuild
+     - ``make views``
+     - ``make eco1-layout``
+     - ``make eco2-layout``
+
+Each ECO is a script on the routed database of the revision before it, so
+ECO 2 holds both changes, and ``make signoff`` builds and signs off all
+three from a clean checkout. The hold left for the bridge's flat timing is
+thinnest on the same paths in every revision (a gaze port input at SS, a
+scan input at FF), none of them touched by an ECO.
+
