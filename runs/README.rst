@@ -194,6 +194,50 @@ it.
      - 0 router markers
      - 11,678
      - r14_base4_signoff.rst
+   * - base clean build
+     - 86cbcc1 (RTL of 1771487), fresh clone, ``make signoff``
+     - final GDS, views and sign-off (SIGNOFF PASS, every own check and bad case passes); every figure equals base-4's
+     - 55,675
+     - +2.8
+     - 0
+     - +9.8
+     - 0
+     - 0 router markers
+     - 11,678
+     - r15_base_closure.rst
+   * - trial
+     - a14c90a and d6ac4e0 (base-4's final database)
+     - three scan flops on ECO 2's leaves, routed in six rounds; skew, port registers and clock slew unchanged
+     - 
+     - +4.8 (flow)
+     - 0
+     - +9.6 (flow)
+     - 0
+     - 2 pairs left to the router's check
+     - not measured
+     - r15_base_closure.rst
+   * - eco1
+     - b681db4 (patched RTL of eco/eco1.patch, base-4's final database)
+     - final GDS, views and sign-off (29 passed, rtl open)
+     - 55,829
+     - +2.7
+     - 0
+     - +9.7
+     - 0
+     - 0 router markers
+     - 11,683
+     - r16_eco1.rst
+   * - eco2
+     - bc6d1d1 (eco1 and eco2 patches, eco1's final database)
+     - final GDS, views and sign-off (SIGNOFF PASS, every own check passes)
+     - 55,735
+     - +3.4
+     - 0
+     - +9.6
+     - 0
+     - 0 router markers
+     - 11,684
+     - r17_eco2.rst
 
 RTL freeze
 ----------

@@ -24,6 +24,24 @@ builds that layout from a clean checkout. Figures that rest on the SRAMs'
 typical-only timing view, power and IR drop are estimates, and the sign-off
 command's DRC judges a sample of the die's windows (below).
 
+## Revisions and freeze
+
+The base revision is frozen: RTL of 1771487, scripts and constraints of
+86cbcc1. A fresh clone of 86cbcc1 running `make signoff` rebuilt it with
+every sign-off figure equal to base-4's, SIGNOFF PASS and every own check
+passing (`runs/r15_base_closure.rst`), and its final database, as make builds
+it, is the start of ECO 1. From here the base's RTL, constraints and scripts
+change only with a reason from a report, a review finding or a failing test.
+
+| Revision | Change | Sign-off | Setup SS / hold SS, FF | Record |
+|---|---|---|---|---|
+| base | none | SIGNOFF PASS, clean checkout | +2.8 / +7.2, +9.8 ps | r15 (86cbcc1) |
+| ECO 1 | end-of-line guard, ID bit 4; 36 cells added, 0 moved | not signed off: 29 passed, `rtl` fails on one line-packer register that the ECO does not touch (in `signoff/pending`) | +2.7 / +7.0, +9.7 ps | r16 (b681db4) |
+| ECO 2 | GUARD flag, ID bit 5; 11 cells added (2 scan flops), 0 moved | SIGNOFF PASS | +3.4 / +7.6, +9.6 ps | r17 (bc6d1d1) |
+
+Release 1.0 is not made: it needs one `make signoff` from a clean checkout
+that passes for all three revisions, and ECO 1's `rtl` item is open.
+
 ## Targets
 
 | Target | Limit | Measured | Commit, run |
