@@ -239,24 +239,19 @@ grid-stacks-bad:
 
 # Whole sign-off from a clean checkout: every stage to the views, the
 # sign-off command, then the project's own checks on the final layout and
-# their bad cases; then ECO 1 on the base and ECO 2 on ECO 1, each signed
-# off and checked. Every part runs, and the target fails if any part failed.
-SIGNOFF_OUT ?= build/signoff/full
+# their bad cases; ECO 1 on the base and ECO 2 on ECO 1, each signed off and
+# checked. Every part runs, and the target fails if any part failed.
 FINAL_CHECKS = check-final-floorplan m7-tracks grid-stacks clock-report vt-share scan-shift reset-xcheck \
                m7-tracks-bad grid-stacks-bad clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad
 
 # The back-end stages read the placed database as it stands, so a clean
-# checkout first builds it here.
+# checkout first builds it here. scripts/signoff_all.sh then signs off the
+# three revisions, one sign-off command at a time, with the ECO layouts and
+# the own checks beside them, and fails if any part failed.
 signoff:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory views
-	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	tail -1 $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	exit $$status
+	MAKE="$(MAKE)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" sh scripts/signoff_all.sh
 
 signoff-checks: CHECK_STAGE = 8_final
 signoff-checks: $(FINAL_CHECKS)

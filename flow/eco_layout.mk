@@ -66,6 +66,9 @@ $(1)-layout: build/flow/$(1)/1_synth.v build/flow/$(1)/views/fpe_encoder.lef
 endef
 
 $(foreach eco,eco1 eco2,$(eval $(call eco_products,$(eco))))
+
+# ECO 2 starts from ECO 1's final database: under make -j it waits for it
+build/flow/eco2/7_split.odb: | eco1-layout
 endif
 
 eco-trial: build/flow/trial/7_split.odb
@@ -86,9 +89,10 @@ ECO_CHECKS = m7-tracks clock-report vt-share scan-shift
 
 signoff-eco1 signoff-eco2: signoff-%: %-layout
 	@mkdir -p build/signoff; status=0; \
-	signoff run signoff/fpe_encoder_$*.toml --out build/signoff/$* > build/signoff/$*.log 2>&1 || status=1; \
+	signoff run signoff/fpe_encoder_$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1 || status=1; \
 	tail -1 build/signoff/$*.log; \
-	$(MAKE) --no-print-directory eco-checks-$* || status=1; \
+	$(MAKE) --no-print-directory eco-checks-$* > build/signoff/$*_checks.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)|Error" build/signoff/$*_checks.log; \
 	exit $$status
 
 eco-checks-eco1 eco-checks-eco2: eco-checks-%:

@@ -78,6 +78,15 @@ what = "unread_input"
 names = ["s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
 reason = "bits 63:60 of a pixel beat are ignored by the pixel format"
 
+# Synthesis folds this register away in every revision: it has no reset and
+# loads only the constant 1, so from its unknown power-up value it can only
+# become 1, and synthesis takes that value from the start (an X of the RTL
+# may be either). The push register that it feeds, push_word_info[0], then
+# rests on the check's random runs.
+[[retimed]]
+registers = ["u_line_packer.hold_info[0]"]
+reason = "synthesis replaces the line packer's unreset hold_info[0], which only ever loads 1, by the constant 1"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
