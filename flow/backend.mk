@@ -7,7 +7,7 @@ CHECK_STAGE ?= 6_cts
 BACKFLOW_DIR := build/backflow/$(FLOW_RUN)
 bad_cases = $(or $(sort $(wildcard tests/cases/backflow_bad/$(1)_*)),$(error no bad case for $(1) in tests/cases/backflow_bad))
 
-.PHONY: cts global-route route eco split finish gds views clock-report vt-share scan-shift reset-xcheck \
+.PHONY: cts global-route route eco split finish gds views clock-report vt-share scan-shift reset-xcheck reset-xcheck-final \
         clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad backflow-bad
 
 cts: $(FLOW_DIR)/6_cts.odb
@@ -133,6 +133,13 @@ reset-xcheck:
 	  $(FLOW_DIR)/1_synth.v scripts/reset_xcheck.sh scripts/scan_shift/cell_models.sh tests/reset_xcheck/fpe_reset_xcheck_tb.sv tb/models/fakeram_256x128.sv -- \
 	  sh scripts/reset_xcheck.sh $(FLOW_DIR)/1_synth.v $(BACKFLOW_DIR)/reset_xcheck
 
+# The same check on the final netlist, as written by the finish stage
+reset-xcheck-final:
+	$(call require,$(FLOW_DIR)/8_final.v,finish)
+	@$(STAGE) $(BACKFLOW_DIR)/reset_xcheck_final.hash $(BACKFLOW_DIR)/reset_xcheck_final/simulation.log \
+	  $(FLOW_DIR)/8_final.v scripts/reset_xcheck.sh scripts/scan_shift/cell_models.sh tests/reset_xcheck/fpe_reset_xcheck_tb.sv tb/models/fakeram_256x128.sv -- \
+	  sh scripts/reset_xcheck.sh $(FLOW_DIR)/8_final.v $(BACKFLOW_DIR)/reset_xcheck_final
+
 # Bad inputs
 # Each case must make its check fail, on the FAIL line or the text named on
 # its first line.
@@ -241,7 +248,7 @@ grid-stacks-bad:
 # sign-off command, then the project's own checks on the final layout and
 # their bad cases; ECO 1 on the base and ECO 2 on ECO 1, each signed off and
 # checked. Every part runs, and the target fails if any part failed.
-FINAL_CHECKS = check-final-floorplan m7-tracks grid-stacks clock-report vt-share scan-shift reset-xcheck \
+FINAL_CHECKS = check-final-floorplan m7-tracks grid-stacks clock-report vt-share scan-shift reset-xcheck reset-xcheck-final \
                m7-tracks-bad grid-stacks-bad clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad
 
 # The back-end stages read the placed database as it stands, so a clean

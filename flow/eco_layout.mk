@@ -83,7 +83,7 @@ eco-trial-report: eco-trial
 # Sign-off of an ECO's final layout, then the own checks on it: skew and port
 # registers, reserved M7 tracks, SLVT share, scan shift through every chain
 # with the new flops in it, and the four-state reset check on its netlist
-ECO_CHECKS = m7-tracks clock-report vt-share scan-shift
+ECO_CHECKS = m7-tracks clock-report vt-share scan-shift reset-xcheck-final
 
 .PHONY: signoff-eco1 signoff-eco2 eco-checks-eco1 eco-checks-eco2
 
@@ -98,5 +98,4 @@ signoff-eco1 signoff-eco2: signoff-%: %-layout
 eco-checks-eco1 eco-checks-eco2: eco-checks-%:
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) FLOW_RUN=$* CHECK_STAGE=8_final || status=1; \
-	sh scripts/reset_xcheck.sh build/flow/$*/8_final.v build/backflow/$*/reset_xcheck_final || status=1; \
 	exit $$status
