@@ -8,7 +8,8 @@ BACKFLOW_DIR := build/backflow/$(FLOW_RUN)
 bad_cases = $(or $(sort $(wildcard tests/cases/backflow_bad/$(1)_*)),$(error no bad case for $(1) in tests/cases/backflow_bad))
 
 .PHONY: cts global-route route eco split finish gds views clock-report vt-share scan-shift reset-xcheck reset-xcheck-final \
-        clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad backflow-bad
+        clock-report-bad vt-share-bad scan-shift-bad reset-xcheck-bad split-check-bad backflow-bad \
+        port-delays port-delays-bad
 
 cts: $(FLOW_DIR)/6_cts.odb
 global-route: $(FLOW_DIR)/7_global_route.odb
@@ -139,6 +140,41 @@ reset-xcheck-final:
 	@$(STAGE) $(BACKFLOW_DIR)/reset_xcheck_final.hash $(BACKFLOW_DIR)/reset_xcheck_final/simulation.log \
 	  $(FLOW_DIR)/8_final.v scripts/reset_xcheck.sh scripts/scan_shift/cell_models.sh tests/reset_xcheck/fpe_reset_xcheck_tb.sv tb/models/fakeram_256x128.sv -- \
 	  sh scripts/reset_xcheck.sh $(FLOW_DIR)/8_final.v $(BACKFLOW_DIR)/reset_xcheck_final
+
+# Port delays of the hand-off SDC resolved for a bridge without the sign-off
+# command's SDC helper: one file a mode and corner in the views folder, each
+# checked in a session of its own against the block's SDC (same worst slack
+# on every port group). Corners run side by side, about 4 GB each.
+PORT_CORNERS = ss tt ff
+port-delays:
+	$(call require,$(FLOW_DIR)/8_final.odb,finish)
+	@mkdir -p $(FLOW_DIR)/views; rm -f $(FLOW_DIR)/views/port_delays_*; status=0; \
+	for mode in func shift; do \
+	  for corner in $(PORT_CORNERS); do \
+	    ( for step in write check; do \
+	        RUN_DIR=$(FLOW_DIR) VIEW_CORNER=$$corner PORT_MODE=$$mode PORT_STEP=$$step $(OPENROAD) scripts/port_delays.tcl \
+	          > $(FLOW_DIR)/views/port_delays_$${mode}_$${corner}_$$step.log 2>&1 || exit 1; \
+	      done; touch $(FLOW_DIR)/views/port_delays_$${mode}_$${corner}.ok ) & \
+	  done; \
+	  wait; \
+	  for corner in $(PORT_CORNERS); do test -f $(FLOW_DIR)/views/port_delays_$${mode}_$${corner}.ok || status=1; done; \
+	done; \
+	grep -h -E "^(PASS|FAIL)|reference" $(FLOW_DIR)/views/port_delays_*_check.log $(FLOW_DIR)/views/port_delays_*_write.log; \
+	exit $$status
+
+# Bad case: one resolved delay 5 ps off must fail the check
+port-delays-bad:
+	$(call require,$(FLOW_DIR)/views/$(FLOW_TOP)_func_ff_resolved.sdc,port-delays)
+	@mkdir -p $(BACKFLOW_DIR)/bad/port_delays
+	@awk '!done && /^set_output_delay -clock clk_core -max/ {$$5 = $$5 + 5; done = 1} {print}' \
+	  $(FLOW_DIR)/views/$(FLOW_TOP)_func_ff_resolved.sdc > $(BACKFLOW_DIR)/bad/port_delays/resolved.sdc
+	@cmp -s $(FLOW_DIR)/views/$(FLOW_TOP)_func_ff_resolved.sdc $(BACKFLOW_DIR)/bad/port_delays/resolved.sdc && \
+	  { echo "port-delays-bad: the bad case changed nothing"; exit 1; }; \
+	RUN_DIR=$(FLOW_DIR) VIEW_CORNER=ff PORT_MODE=func PORT_STEP=check PORT_RESOLVED=$(BACKFLOW_DIR)/bad/port_delays/resolved.sdc \
+	  $(OPENROAD) scripts/port_delays.tcl > $(BACKFLOW_DIR)/bad/port_delays/check.log 2>&1 && \
+	  { echo "port-delays-bad: the check passed a delay 5 ps off"; exit 1; }; \
+	grep -q "^FAIL port_delays" $(BACKFLOW_DIR)/bad/port_delays/check.log || { echo "port-delays-bad: no FAIL line"; exit 1; }; \
+	grep "^FAIL" $(BACKFLOW_DIR)/bad/port_delays/check.log | sed "s|^|port-delays-bad: |"
 
 # Bad inputs
 # Each case must make its check fail, on the FAIL line or the text named on
