@@ -148,9 +148,10 @@ reset-xcheck-final:
 PORT_CORNERS = ss tt ff
 port-delays:
 	$(call require,$(FLOW_DIR)/8_final.odb,finish)
-	@mkdir -p $(FLOW_DIR)/views; rm -f $(FLOW_DIR)/views/port_delays_*; status=0; \
+	@mkdir -p $(FLOW_DIR)/views; status=0; \
 	for mode in func shift; do \
 	  for corner in $(PORT_CORNERS); do \
+	    rm -f $(FLOW_DIR)/views/port_delays_$${mode}_$${corner}*; \
 	    ( for step in write check; do \
 	        RUN_DIR=$(FLOW_DIR) VIEW_CORNER=$$corner PORT_MODE=$$mode PORT_STEP=$$step $(OPENROAD) scripts/port_delays.tcl \
 	          > $(FLOW_DIR)/views/port_delays_$${mode}_$${corner}_$$step.log 2>&1 || exit 1; \
@@ -159,7 +160,9 @@ port-delays:
 	  wait; \
 	  for corner in $(PORT_CORNERS); do test -f $(FLOW_DIR)/views/port_delays_$${mode}_$${corner}.ok || status=1; done; \
 	done; \
-	grep -h -E "^(PASS|FAIL)|reference" $(FLOW_DIR)/views/port_delays_*_check.log $(FLOW_DIR)/views/port_delays_*_write.log; \
+	for mode in func shift; do for corner in $(PORT_CORNERS); do \
+	  grep -h -E "^(PASS|FAIL)|reference" $(FLOW_DIR)/views/port_delays_$${mode}_$${corner}_*.log; \
+	done; done; \
 	exit $$status
 
 # Bad case: one resolved delay 5 ps off must fail the check
