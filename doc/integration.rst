@@ -12,7 +12,9 @@ Placement
 The block is a hard macro with its pins on three edges: the pixel input on the
 west edge, the encoded output on the east edge toward the link layer, and the
 gaze port, register port, clocks, resets and scan ports on the south edge.
-Nothing is on the north edge. Both copies are placed unrotated (R0), on a 0.192 um
+Nothing is on the north edge. The west and east pins are on M4, the south
+pins on M5, each 24 nm wide and 84 nm deep at the edge; the abstract gives
+every pin's place, and :doc:`interface` its function. Both copies are placed unrotated (R0), on a 0.192 um
 grid in x, so that the block's reserved M7 tracks fall on the bridge's own M7
 tracks. The abstract shows every third M7
 track (a 192 nm pitch, starting 16 nm from the block's left edge) free over
@@ -25,8 +27,10 @@ Power
 The block's supply pins are its M9 straps, 15 for ``VDD`` and 15 for
 ``VSS``, each 1.6 um wide and running the block's full height (1.611 to
 160.659 um), 21.5 um apart for each net. M8 straps under them join the
-block's grid below and are not pins, and the block uses no M7 power. The
-bridge connects its own grid to the M9 straps along their length. The 3%
+block's grid below; the abstract lists them in the supply pins too, as they
+are of the same nets, but the bridge need not reach them. The block uses no
+M7 power. The bridge connects its own grid to the M9 straps along their
+length. The 3%
 static IR-drop limit at SS is shared between the levels, because their drops
 add. The block keeps its own drop, measured from its M9 straps held at the
 supply, within 1.5% of 0.63 V (9.5 mV), so the bridge's grid from its bumps
@@ -122,6 +126,9 @@ reserved M7 tracks stay free. The rest are build products.
    * - Layout
      - ``8_final.gds`` (one level up)
      - kit cells as instances, the SRAMs as empty cells
+   * - Database
+     - ``8_final.odb`` (one level up)
+     - the final layout as OpenROAD holds it, for a bridge built in OpenROAD
    * - Abstract
      - ``fpe_encoder.lef``
      - pins, obstructions per layer, reserved M7 tracks free
@@ -136,7 +143,71 @@ reserved M7 tracks stay free. The rest are build products.
      - the final layout's extraction, which every timing model reads
    * - Constraints
      - ``fpe_encoder_func.sdc``, ``fpe_encoder_shift.sdc``
-     - as the block was built and signed off
+     - as the block was built and signed off; they source the sign-off
+       command's SDC helper
+   * - Constraints, resolved
+     - ``fpe_encoder_MODE_CORNER_resolved.sdc``, for func and shift at ss,
+       tt and ff
+     - the same without the helper, each port delay counted from the
+       clock's edge at the block's clock port (``make port-delays``)
+
+The block's SDC counts every port delay from the clock's arrival at one
+register, the one nearest the mean arrival of all the clock's registers,
+through the helper's ``at_mean_arrival``. For a bridge without the helper,
+``make port-delays`` (``FLOW_RUN=base``, ``eco1`` or ``eco2``) writes the
+numbers it resolves to: an input's delay grows by that register's clock
+arrival and an output's shrinks by it, the late arrival for ``-max`` and the
+early one for ``-min``. Each file is read again in a session of its own and
+must give every port group the same worst slack on clocked paths as the
+block's SDC, within 0.2 ps. Paths from the reset pins are not compared: the
+SDC bounds them with a maximum delay that ignores clock latency, which a
+number with the latency in it cannot follow. The reference arrivals were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - ``clk_core`` reference arrival, late / early (ps)
+     - ``clk_reg`` reference arrival, late / early (ps)
+   * - Base
+     - SS
+     - 412.9 / 355.0
+     - 156.8 / 132.8
+   * - Base
+     - TT
+     - 300.7 / 259.7
+     - 113.1 / 96.5
+   * - Base
+     - FF
+     - 237.9 / 206.6
+     - 88.1 / 76.9
+   * - ECO 1
+     - SS
+     - 413.0 / 354.9
+     - 156.8 / 132.8
+   * - ECO 1
+     - TT
+     - 301.0 / 259.4
+     - 113.1 / 96.5
+   * - ECO 1
+     - FF
+     - 237.9 / 206.6
+     - 88.1 / 76.9
+   * - ECO 2
+     - SS
+     - 412.2 / 355.6
+     - 156.8 / 132.8
+   * - ECO 2
+     - TT
+     - 298.4 / 262.1
+     - 113.1 / 96.5
+   * - ECO 2
+     - FF
+     - 237.9 / 206.5
+     - 88.1 / 76.9
+
+These are func mode's, from the final databases of release run r18 (``runs/r18_release.rst``); the reference register itself can differ between revisions where several lie equally near the mean. Shift mode's are in each revision's ``port_delays_shift_CORNER.txt``.
 
 Each timing model is written in a session of its own, with only its corner
 loaded, because with several loaded the fast model takes the slow
@@ -183,9 +254,9 @@ Software tells them apart by ``ID`` bits 5:4 (:doc:`interface`).
      - 10.4 / 19.1 ps
      - 10.5 / 19.1 ps
      - 10.5 / 19.1 ps
-   * - Worst hold, SS / FF (sign-off)
+   * - Worst hold, SS / FF (sign-off, release run r18)
      - +7.2 / +9.8 ps
-     - see ``runs/r16_eco1.rst``
+     - +7.0 / +9.7 ps
      - +7.6 / +9.6 ps
    * - Scan chain lengths (chains 0 to 7, chain 8)
      - 1,607 to 1,608, 120

@@ -238,6 +238,17 @@ it.
      - 0 router markers
      - 11,684
      - r17_eco2.rst
+   * - release 1.0 (base, eco1, eco2)
+     - 686aedc, fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - all three revisions to GDS and views, each SIGNOFF PASS with the release bars, every own check passing
+     - 55,665 / 55,829 / 55,735
+     - +2.8 / +2.7 / +3.4
+     - 0
+     - +9.8 / +9.7 / +9.6
+     - 0
+     - 0 router markers
+     - 11,678 (base)
+     - r18_release.rst
 
 RTL freeze
 ----------

@@ -119,3 +119,24 @@ scan shift through all nine chains, and the four-state reset check on the
 final netlist. The hold at SS (+7.0 ps, ``gaze_x[8]``) and at FF are base
 paths that the ECO does not touch; their change of 0.1 to 0.2 ps comes from
 the extraction of the rerouted neighbours.
+
+Follow-up: the ``rtl`` item
+---------------------------
+
+The sign-off command first reads the RTL as written and then, for the
+registers left without a partner, an optimised reading of it. Both ECO
+copies, read by the optimised script on their own (Yosys, the command's
+``read.ys`` from this run's log folder with another output file), tie
+``u_line_packer.hold_info[0]`` to the constant 1 and keep
+``push_word_info[0]`` as a flop; so the unmatched register was not a
+difference of the patched RTL. Synthesis folds ``hold_info[0]`` in every
+revision: it has no reset and loads only the constant 1, so from its unknown
+power-up value it can only become 1. The sign-off configurations of all
+three revisions now list it under ``[[retimed]]`` with that reason (commit
+b55b7c7). ``signoff run --only rtl`` on this layout then passed, 7 of 7
+items (884 s), with 18 of 42,054 compare points on the random runs: the
+base's 15, ``allowance_fill[11:10]`` and ``push_word_info[0]``. The base
+and ECO 2 passed again with it (15 points each, as before). The
+``signoff/pending`` row was removed. Why the command paired the register in
+the base and ECO 2 and not here was not found. Run r18 signs ECO 1 off from
+a clean checkout.

@@ -101,6 +101,10 @@ for label, folder, run, checks in revisions:
     col["m7"] = f"pass ({int(m7[0]):,} tracks)"
     xcheck = own_line(own / "reset_xcheck_final" / "simulation.log", r"^XCHECK PASS: (\d+) cycles")
     col["xcheck"] = f"pass ({xcheck[0]} cycles)"
+    col["bench"] = (f"{figure(rep, 'bench_max_packed_line_cycles'):.0f} cycles a packed line, "
+                    f"{figure(rep, 'bench_max_input_stall_cycles'):.0f} input stalls")
+    col["coverage"] = f"{figure(rep, 'lines_percent'):.2f}% lines, {figure(rep, 'branches_percent'):.2f}% branches"
+    col["mutants"] = f"{figure(rep, 'mutants_percent'):.0f}% of 30, {figure(rep, 'control_mutants_percent'):.0f}% of 20"
     if folder == "full":
         col["eco"] = "none"
     else:
@@ -121,6 +125,9 @@ table = [
     ("`clk_core` insertion, mean (ps)", "recorded", "latency"),
     ("Static IR drop, worst rail", "1.5%", "ir"),
     ("Power on the workload, SS", "recorded", "power"),
+    ("Workload bench (worst run)", "at most 1,024 cycles, 0 stalls", "bench"),
+    ("Bench coverage", "90%", "coverage"),
+    ("Mutants caught", "85% of 30, 70% of 20", "mutants"),
     ("Cells", "about 48,000", "cells"),
     ("Die area, utilization", "52,150 to 52,160 um2", "area"),
     ("Routing, DRC, LVS", "clean", "layout"),

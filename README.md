@@ -10,39 +10,101 @@ hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 
 ![Routed layout, run base-4](runs/base4_route.png)
 
-The design is **signed off**: the whole sign-off run on the layout of run
-base-4 (commit 2acf580) ends SIGNOFF PASS, with 29 checks passed and
-frozen, antenna, rebuilt, levels and faults not applicable, and every own
-check of the final layout passes (`runs/r14_base4_signoff.rst`). The RTL is
-frozen, and the flow takes it through a clock tree that clocks every SRAM
-ahead of its registers, detailed routing (0 router markers), an ECO stage of
+Release 1.0 holds three revisions of the block, the frozen base and the two
+functional ECOs on its routed database, and each is **signed off**: one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
+commit built all three and ended SIGNOFF PASS for each, with every own check
+of each final layout passing (release section below). The RTL is frozen,
+and the flow takes it through a clock tree that clocks every SRAM ahead of
+its registers, detailed routing (0 router markers), an ECO stage of
 threshold-flavour swaps on the routed database, a split stage that shares
 the one net left over its slew limit among new buffers, puts a delay cell
 ahead of each endpoint with less than 10 ps of hold and routes only the
-changed nets again, and on to a GDS and the hand-off views. `make signoff`
-builds that layout from a clean checkout. Figures that rest on the SRAMs'
-typical-only timing view, power and IR drop are estimates, and the sign-off
-command's DRC judges a sample of the die's windows (below).
+changed nets again, and on to a GDS and the hand-off views. Each functional
+ECO is a scripted stage on the routed database of the revision before it.
+Figures that rest on the SRAMs' typical-only timing view, power and IR drop
+are estimates, and the sign-off command's DRC judges a sample of the die's
+windows (below).
+
+![New cells of ECO 1 (red) and ECO 2 (blue), release run r18](runs/eco_cells.png)
 
 ## Revisions and freeze
 
 The base revision is frozen: RTL of 1771487, scripts and constraints of
-86cbcc1. A fresh clone of 86cbcc1 running `make signoff` rebuilt it with
-every sign-off figure equal to base-4's, SIGNOFF PASS and every own check
-passing (`runs/r15_base_closure.rst`), and its final database, as make builds
-it, is the start of ECO 1. From here the base's RTL, constraints and scripts
+86cbcc1 (the sign-off configuration and the own checks have changed since;
+no stage of the base's layout has). A fresh clone of 86cbcc1 running `make
+signoff` rebuilt it with every sign-off figure equal to base-4's
+(`runs/r15_base_closure.rst`), and its final database, as make builds it,
+is the start of ECO 1. From here the base's RTL, constraints and scripts
 change only with a reason from a report, a review finding or a failing test.
 
-| Revision | Change | Sign-off | Setup SS / hold SS, FF | Record |
+| Revision | Change | ID | Start | Record |
 |---|---|---|---|---|
-| base | none | SIGNOFF PASS, clean checkout | +2.8 / +7.2, +9.8 ps | r15 (86cbcc1) |
-| ECO 1 | end-of-line guard, ID bit 4; 36 cells added, 0 moved | not signed off: 29 passed, `rtl` fails on one line-packer register that the ECO does not touch (in `signoff/pending`) | +2.7 / +7.0, +9.7 ps | r16 (b681db4) |
-| ECO 2 | GUARD flag, ID bit 5; 11 cells added (2 scan flops), 0 moved | SIGNOFF PASS | +3.4 / +7.6, +9.6 ps | r17 (bc6d1d1) |
+| base | none | 0x4650_0102 | the RTL | r14, r15, r18 |
+| ECO 1 | end-of-line guard in the rate controller (`eco/eco1.patch`, `eco/eco1.tcl`) | 0x4650_0112 | base's final database | r16, r18 |
+| ECO 2 | sticky `GUARD` flag on the register port (`eco/eco2.patch`, `eco/eco2.tcl`) | 0x4650_0132 | ECO 1's final database | r17, r18 |
 
-Release 1.0 is not made: it needs one `make signoff` from a clean checkout
-that passes for all three revisions, and ECO 1's `rtl` item is open.
+`doc/interface.rst` gives the register map of each revision and
+`doc/integration.rst` what the bridge needs for each.
+
+## Release 1.0
+
+Release commit: **686aedc**. A fresh clone of it, with an empty build
+folder and the lock folder beside it, ran `make signoff
+SIGNOFF_FLAGS=--release` in 5 h 21 min with exit status 0 (run r18,
+`runs/r18_release.rst`):
+
+    SIGNOFF PASS fpe_encoder: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fpe_encoder_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS fpe_encoder_eco2: 31 passed; not applicable: antenna, levels, faults
+
+Each of the three is a `signoff run --release`, and every own check of
+each final layout and every bad case of the base passed. The figures in
+the table below are that run's. Later commits add only the hand-off's
+resolved port-delay files (`make port-delays`, written from this run's
+final databases), the ECO picture and documents; no stage of the layout
+changed after 686aedc.
 
 ## Targets
+
+### By revision
+
+| Target | Limit | base | ECO 1 | ECO 2 |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (--release) | SIGNOFF PASS (--release) | SIGNOFF PASS (--release) |
+| Sign-off checks | all pass | 30 passed, 4 N/A | 31 passed, 3 N/A | 31 passed, 3 N/A |
+| Change against the start (sign-off `frozen`) | at most 300 added, 1,000 moved | none | 36 added, 0 moved, 0 resized; 65 nets rerouted | 11 added, 0 moved, 0 resized; 27 nets rerouted |
+| `clk_core` setup slack, func (ps) | >= 0 at 943 ps | +2.8 SS, +136.7 TT, +202.5 FF | +2.7 SS, +136.4 TT, +202.5 FF | +3.4 SS, +139.0 TT, +202.5 FF |
+| Hold slack, func (ps) | >= 0 | +9.8 FF, +15.0 TT, +7.2 SS | +9.7 FF, +14.7 TT, +7.0 SS | +9.6 FF, +17.3 TT, +7.6 SS |
+| Shift mode (ps) | >= 0 | +108.9 setup SS, +9.8 hold FF | +107.5 setup SS, +9.7 hold FF | +106.7 setup SS, +9.6 hold FF |
+| `clk_core` skew, own check (ps) | 30 | 24.9 SS, 29.3 FF | 24.9 SS, 29.3 FF | 24.9 SS, 29.4 FF |
+| Port registers from the mean, own check (ps) | 30 | 10.4 SS, 19.1 FF | 10.5 SS, 19.1 FF | 10.5 SS, 19.1 FF |
+| Clock slew, TT (ps) | 60 | 59.1 | 59.1 | 59.1 |
+| `clk_core` insertion, mean (ps) | recorded | 383.9 SS, 222.2 FF | 383.9 SS, 222.2 FF | 383.9 SS, 222.2 FF |
+| Static IR drop, worst rail | 1.5% | 3.55 mV (0.56%) | 3.55 mV (0.56%) | 3.55 mV (0.56%) |
+| Power on the workload, SS | recorded | 81.1 mW (60.0 SRAMs, 10.4 clock, 1.9 leakage) | 81.1 mW (60.0 SRAMs, 10.4 clock, 1.9 leakage) | 81.2 mW (60.0 SRAMs, 10.4 clock, 1.9 leakage) |
+| Workload bench (worst run) | at most 1,024 cycles, 0 stalls | 1016 cycles a packed line, 0 input stalls | 1016 cycles a packed line, 0 input stalls | 1016 cycles a packed line, 0 input stalls |
+| Bench coverage | 90% | 99.80% lines, 98.88% branches | 99.54% lines, 97.54% branches | 99.54% lines, 97.54% branches |
+| Mutants caught | 85% of 30, 70% of 20 | 100% of 30, 80% of 20 | 100% of 30, 80% of 20 | 100% of 30, 80% of 20 |
+| Cells | about 48,000 | 55,665 synthesized, 73,764 placed | 55,829 synthesized, 73,800 placed | 55,735 synthesized, 73,811 placed |
+| Die area, utilization | 52,150 to 52,160 um2 | 52,155 um2, 51.3% | 52,155 um2, 51.3% | 52,155 um2, 51.3% |
+| Routing, DRC, LVS | clean | routing pass (0 markers), drc pass (0), lvs pass | routing pass (0 markers), drc pass (0), lvs pass | routing pass (0 markers), drc pass (0), lvs pass |
+| SLVT share, own check | at most 28% | 3.7% of 73,764 | 3.7% of 73,800 | 3.7% of 73,811 |
+| Scan shift, own check | 9 chains | 9 chains flush | 9 chains flush | 9 chains flush |
+| Reserved M7 tracks, own check | free | pass (1,674 tracks) | pass (1,674 tracks) | pass (1,674 tracks) |
+| Four-state reset check, own check | no X | pass (424 cycles) | pass (424 cycles) | pass (424 cycles) |
+
+Commit 686aedc, release run r18, printed from its sign-off reports and
+own-check files by `scripts/release_table.py`. N/A: `antenna` (the kit has no
+antenna rules), `levels` (one level), `faults` (none planted), and `frozen`
+in the base (nothing to compare with). Power and IR drop rest on the SRAMs'
+typical-only model and count each SRAM at 6 mW (`signoff/pending`): they
+are estimates. DRC judges 113 of the die's 561 windows a draw.
+
+### Base in detail
+
+The figures below are run base-4's (r14), with the commit and run of each;
+the release run r18 gave the same base figures to the 0.1 ps, 0.1 mW and the cell.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -88,7 +150,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
 | `make cts global-route route eco split finish views` | clock tree, global route with one repair, detailed routing (at `FLOW_ROUTE_THREADS`, 12, and alone on the machine: about 35 GB), timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit and a delay cell ahead of each endpoint with less than 10 ps of hold (new cells, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
 | `make survivors` | the sign-off's four surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
-| `make signoff` | every stage from a clean checkout to the views, then the sign-off command on the final database and the own final-layout checks with their bad cases |
+| `make signoff` | every base stage from a clean checkout to the views, then `scripts/signoff_all.sh`: the sign-off command on the base, ECO 1 built on the base's final database and ECO 2 on ECO 1's, each signed off (one sign-off command at a time) and each final layout's own checks with the base's bad cases; fails if any part fails. `SIGNOFF_FLAGS=--release` adds the release bars (about 5 h 40 min here) |
+| `make eco1-layout`, `make eco2-layout` | a functional ECO on the routed database before it: the patched RTL's synthesis for the equivalence check, the ECO stage (`flow/functional_eco.tcl` with its table in `eco/`), fill, GDS and views in `build/flow/eco1` or `eco2` |
+| `make port-delays FLOW_RUN=base` (or `eco1`, `eco2`) | each mode's hand-off SDC with the port delays that the sign-off helper resolves to, at SS, TT and FF, each checked against the block's SDC (`make port-delays-bad` shows the check failing) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 `.ci/run` installs what is missing and calls `make test`. `build/` holds every
@@ -120,7 +184,9 @@ in its commit message.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | own checks: floorplan, clock tree, SLVT share, scan shift, reset X check |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `runs/` | run table, run records, layout picture |
+| `eco/` | the functional ECOs: RTL patches, ECO stage tables, patch modules, their bad cases |
+| `views/` | the committed hand-off abstract and SS, TT and FF timing models of each revision |
+| `runs/` | run table, run records, layout pictures |
 
 ## Open items
 
@@ -159,7 +225,7 @@ in its commit message.
   gaze port path, which sign-off times with its own driver cell at the
   port. The margin is the flow's own and is not a limit of the
   specification.
-- The ECO stage swaps threshold flavours only. Setup at SS ends at +4.9 ps
+- The timing ECO stage swaps threshold flavours only. Setup at SS ends at +4.9 ps
   in the flow after the split stage (the ECO's margin is 5 ps), and at
   +2.8 ps in sign-off, on a path from the `enc_ready` port. `clk_core` skew at FF ends at 29.3 ps
   against 30 on base-4: the latest leaf group's driver is SL already and the
@@ -211,17 +277,32 @@ in its commit message.
   not a full proof: on base-4 it left 15 of its 41,371 compare points undecided
   (`u_rate_controller.bits_left[2:0]`, `left_code[2:0]`, `left_fill[2:0]`,
   `pack_position[30:28]` and `position[2:0]`) and judged them on 20,000
-  random cycles. Its `equiv` check, the final netlist against the synthesised
-  one, passes as a proof. Both compare with `scan_en` and `scan_mode`
-  at 0, so the scan logic is checked only by the own scan-shift simulation.
-- The base layout has no spare gates or flops. The plan spreads them over
-  the logic strip after global placement, for the two ECOs; the flow does
-  not. The ECOs can place new cells instead, which the requirements allow (up
-  to 300 new instances each): in the box from the 5th to the 95th percentile
-  of the rate controller's cell edges (202.6 to 301.6 um by 37.5 to 47.8 um)
-  on base-4's final database, filler cells take 53.5% of the area
-  (`scripts/free_area.tcl`). Each new cell
-  then needs its nets routed again, as the split stage does.
+  random cycles; on ECO 1 18 of 42,054 (those, `allowance_fill[11:10]` and
+  the line packer's `push_word_info[0]`), on ECO 2 15 of 41,378. Synthesis
+  folds the line packer's `hold_info[0]`, an unreset register that only ever
+  loads 1, into the constant 1; the check found no partner for it on ECO 1
+  until the configurations listed it under `[[retimed]]` (all three, as the
+  fold is the same in each). On ECO 1 the register it feeds then rests on
+  the random runs; in the base and ECO 2 the check still proves it. Why the
+  check paired it on two revisions and not the third was not found. Its `equiv`
+  check, the final netlist against the synthesised one, passes as a proof.
+  Both compare with `scan_en` and `scan_mode` at 0, so the scan logic is
+  checked only by the own scan-shift simulation.
+- The base layout has no spare gates or flops. The functional ECOs place
+  new cells instead, which the requirements allow (up to 300 new instances
+  each), on sites that only filler cells held, so no base cell moves; each
+  new cell's nets are routed again around the held wires of all others.
+- The ECO stage's route rounds are not shown to converge. Each round's check
+  finds corner-spacing markers between a rerouted net and a held one, which
+  the router misses against held wires, and the next round reroutes the
+  nets of those markers. ECO 1 and ECO 2 ended with none left after three
+  rounds; the trial on three flops still had two pairs after the sixth
+  round, the most the stage allows, and left them to sign-off's `routing`
+  check (`runs/r15_base_closure.rst`).
+- The limits count each SRAM at 6 mW in power and IR drop (the model's
+  3 mW and another 3 mW that `macro_mw` adds), where the requirements count
+  3 mW, so both figures are pessimistic. `signoff/pending` lists it; the
+  locked file is unchanged.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
 - The RTL's latency assertion takes a block's last read address to be five
