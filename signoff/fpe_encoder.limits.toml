@@ -10,9 +10,10 @@ ir_drop_pct = 1.5                # the block's half of the 3% limit, shared with
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Each SRAM counts 3 mW: its Liberty model gives about 3 mW when clocked at
+# 1.06 GHz, so no macro_mw is added on top of it
 [power]
 corner = "SS"
-macro_mw.fakeram_256x128 = 3.0     # each SRAM counted as active
 
 [timing]
 max_delay_ns = 0.943               # clock-domain crossings and asynchronous resets
