@@ -389,7 +389,8 @@ DFT and clock gating
 ====================
 
 Scan is full: eight chains in ``clk_core`` and one in ``clk_reg``, stitched by
-placement. Chains never end on a synchronizer's first stage. Clock gates are
+location at placement and ordered by clock leaf once the tree is built (see
+Hold margins). Chains never end on a synchronizer's first stage. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``fpe_clock_gate``, with ``SE`` on ``scan_en``, on
 pipeline stage enables, SRAM read and write registers and register banks. Every
 gate of a register with a synchronous reset opens while its domain's reset is
@@ -488,3 +489,44 @@ mean arrival. The SRAM clock pins are clocked about 60 ps ahead of the
 registers that drive them, which covers the SRAMs' 50 ps hold without hold
 buffers on their 1,380 inputs. ``clk_reg`` is a small tree near the register
 port.
+
+Hold margins
+============
+
+Sign-off holds every path to 0 ps with the 10 ps hold uncertainty and the 5%
+derates. The flow repairs hold with a margin above that, by path kind.
+
+Data paths keep 15 ps at the tree and global-route stages and 10 ps after
+routing. A bridge's flat timing can read hold inside a block 4 to 6 ps worse
+than the block alone, and the rest covers the change from estimated to
+extracted wires.
+
+A scan-in link runs from one scan flop's ``QN`` to the next flop's ``SI``,
+with no logic between, and is timed in shift mode. What it needs depends on
+where its two clock paths part:
+
+- Within one leaf net, the two paths part only on the leaf wire, so the
+  pessimism removed on the common path takes back nearly all of the derates,
+  and a link holds with no delay cell: at least +13 ps at FF on release 1.0,
+  20 ps or more for 99% of such links.
+- Across leaf nets, each path keeps its derate from the point where the two
+  part. On release 1.0, where the chains followed location, 9,988 of the
+  12,973 links crossed leaf nets, and 7,604 of those were under 15 ps at FF
+  without their delay cells.
+
+The chains are therefore ordered by clock leaf once the tree is built: each
+chain keeps its flops and ports, its flops are grouped by leaf net, the
+groups follow one another north to south, and each next flop is the nearest
+one left. Every link then joins two flops of one leaf net except one for each
+leaf group, and those join neighbouring leaves. Scan-in links keep 5 ps at the
+tree and global-route stages and 3 ps after routing. The first covers most of
+the change from the tree stage's wires to extracted ones (on release 1.0,
+10% of the links across leaf nets lost 3.0 ps or more and 1% lost 7.5 ps or
+more, and the later stages repair again). The flow's extraction gives the
+same hold slack as sign-off's on every link, so after routing the margin only
+has to cover a bridge's flat analysis. Inside the block that analysis sees the
+same cells, wires and derates, and a link joins neighbouring flops, so its
+clock paths part low in the tree (on their leaf net, or a few levels above for
+the one link a leaf group), well after the clock port, where a different slew
+at the port has died out. The 3 ps is a guard for what is left;
+it is reasoning, not the result of a flat run.

@@ -25,16 +25,22 @@ define require
 	@test -f $(1) || { echo "$(1) is missing: run make $(2) FLOW_RUN=$(FLOW_RUN) first"; exit 1; }
 endef
 
-$(FLOW_DIR)/6_cts.odb: FORCE
+# The tree, then its timing repair in a session of its own
+$(FLOW_DIR)/6_tree.odb: FORCE
 	$(call require,$(FLOW_DIR)/5_place.odb,place)
-	@$(STAGE) $(FLOW_DIR)/6_cts.hash $@ \
+	@$(STAGE) $(FLOW_DIR)/6_tree.hash $@ \
 	  $(FLOW_DIR)/5_place.odb flow/cts.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
-	  sh -c '$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/6_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/6_cts.log; exit 1; }'
+	  sh -c '$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/6_tree.log 2>&1 || { tail -20 $(FLOW_DIR)/6_tree.log; exit 1; }'
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_tree.odb FORCE
+	@$(STAGE) $(FLOW_DIR)/6_cts.hash $@ \
+	  $< $(FLOW_DIR)/scan_chains.txt flow/cts_repair.tcl flow/scan_order.tcl flow/hold_margins.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  sh -c '$(OPENROAD) flow/cts_repair.tcl > $(FLOW_DIR)/6_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/6_cts.log; exit 1; }'
 
 # Global route and one repair, then detailed route in a stage of its own
 $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 	@$(STAGE) $(FLOW_DIR)/7_global_route.hash $@ \
-	  $< flow/global_route.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
+	  $< flow/global_route.tcl flow/hold_margins.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
 	  sh -c '$(OPENROAD) flow/global_route.tcl > $(FLOW_DIR)/7_global_route.log 2>&1 || { tail -20 $(FLOW_DIR)/7_global_route.log; exit 1; }'
 
 # Detailed routing runs alone on the machine, at a thread count of its own:
@@ -68,7 +74,7 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
 # around the held wires of all others
 $(FLOW_DIR)/7_split.odb: $(FLOW_DIR)/7_eco.odb FORCE
 	@STAGE_KEY="$(FLOW_ECO)" $(STAGE) $(FLOW_DIR)/7_split.hash $@ \
-	  $< $(FLOW_DIR)/7_eco.spef flow/split.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
+	  $< $(FLOW_DIR)/7_eco.spef flow/split.tcl flow/hold_margins.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
 	  sh -c 'rm -f $(FLOW_DIR)/reports/split.txt $(FLOW_DIR)/7_split_extra.txt $(FLOW_DIR)/7_split_hold_*.txt $(FLOW_DIR)/reports/split_check_*.rpt; \
 	         for step in find hold_ss hold_ff edit; do \
 	           SPLIT_STEP=$${step%_*} SPLIT_CORNER=$${step#hold_} $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_$$step.log 2>&1 || \
@@ -120,13 +126,16 @@ vt-share:
 	         status=$$?; grep -E "^(PASS|FAIL|cells)" $(BACKFLOW_DIR)/vt_share_$(CHECK_STAGE).log; exit $$status'
 
 SCAN_DIR = $(BACKFLOW_DIR)/scan_shift_$(CHECK_STAGE)
+# Placement stitches the chains by location; the tree stage orders them by
+# clock leaf and writes 6_scan_chains.txt, which every later database holds
+SCAN_CHAINS = $(FLOW_DIR)/$(if $(filter 5_place,$(CHECK_STAGE)),scan_chains.txt,6_scan_chains.txt)
 
 scan-shift:
 	$(call require,$(CHECK_DB),$(subst final,finish,$(word 2,$(subst _, ,$(CHECK_STAGE)))))
 	@STAGE_KEY=$(CHECK_STAGE) $(STAGE) $(SCAN_DIR).hash $(SCAN_DIR)/simulation.log \
-	  $(CHECK_DB) $(FLOW_DIR)/scan_chains.txt $(wildcard scripts/scan_shift/*) tb/models/fakeram_256x128.sv -- \
+	  $(CHECK_DB) $(SCAN_CHAINS) $(wildcard scripts/scan_shift/*) tb/models/fakeram_256x128.sv -- \
 	  sh -c 'mkdir -p $(SCAN_DIR) && NETLIST_DB=$(CHECK_DB) NETLIST_OUT=$(SCAN_DIR)/netlist.v $(OPENROAD) scripts/scan_shift/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 && \
-	         sh scripts/scan_shift/run_scan_shift.sh $(SCAN_DIR)/netlist.v $(FLOW_DIR)/scan_chains.txt $(SCAN_DIR)'
+	         sh scripts/scan_shift/run_scan_shift.sh $(SCAN_DIR)/netlist.v $(SCAN_CHAINS) $(SCAN_DIR)'
 
 reset-xcheck:
 	$(call require,$(FLOW_DIR)/1_synth.v,synth)
@@ -140,6 +149,29 @@ reset-xcheck-final:
 	@$(STAGE) $(BACKFLOW_DIR)/reset_xcheck_final.hash $(BACKFLOW_DIR)/reset_xcheck_final/simulation.log \
 	  $(FLOW_DIR)/8_final.v scripts/reset_xcheck.sh scripts/scan_shift/cell_models.sh tests/reset_xcheck/fpe_reset_xcheck_tb.sv tb/models/fakeram_256x128.sv -- \
 	  sh scripts/reset_xcheck.sh $(FLOW_DIR)/8_final.v $(BACKFLOW_DIR)/reset_xcheck_final
+
+# The README's picture: placed cells by unit, SRAMs outlined and named, no
+# supply straps
+.PHONY: unit-image
+unit-image:
+	$(call require,$(FLOW_DIR)/8_final.odb,finish)
+	@UNIT_DB=$(FLOW_DIR)/8_final.odb UNIT_SHAPES=$(FLOW_DIR)/reports/unit_shapes.txt $(OPENROAD) scripts/unit_shapes.tcl > $(FLOW_DIR)/unit_shapes.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/unit_shapes.log; exit 1; }
+	@$(PYTHON) flow/unit_image.py $(FLOW_DIR)/reports/unit_shapes.txt $(FLOW_DIR)/units.png
+
+# Hold and delay cells by master and by the pins they serve, and the scan-in
+# links' clock arrivals and hold slack with and without their cells, at FF
+# and SS (a measurement, no check): CHECK_STAGE=6_cts, 7_global_route or
+# 8_final. Both corners side by side, about 4 GB each.
+.PHONY: hold-survey
+hold-survey:
+	$(call require,$(CHECK_DB),$(subst final,finish,$(word 2,$(subst _, ,$(CHECK_STAGE)))))
+	@status=0; for corner in ff ss; do \
+	  out=$(BACKFLOW_DIR)/hold_survey_$(CHECK_STAGE)_$$corner; mkdir -p $$out; rm -f $$out/summary.txt; \
+	  ( CHECK_DB=$(CHECK_DB) SURVEY_CORNER=$$corner SURVEY_OUT=$$out THREADS=4 $(OPENROAD) scripts/hold_survey.tcl > $$out/survey.log 2>&1 || \
+	      { echo "hold-survey $$corner failed:"; tail -5 $$out/survey.log; exit 1; } ) & \
+	done; wait; \
+	for corner in ff ss; do cat $(BACKFLOW_DIR)/hold_survey_$(CHECK_STAGE)_$$corner/summary.txt || status=1; done; exit $$status
 
 # Port delays of the hand-off SDC resolved for a bridge without the sign-off
 # command's SDC helper: one file a mode and corner in the views folder, each
@@ -253,7 +285,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 check-final-floorplan:
 	$(call require,$(FLOW_DIR)/8_final.odb,finish)
-	CHECK_DB=$(FLOW_DIR)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_DIR)/8_final.odb CHECK_CHAINS=$(FLOW_DIR)/6_scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl
 
 m7-tracks:
 	$(call require,$(FLOW_DIR)/8_final.gds,finish)

@@ -516,104 +516,15 @@ dict for {pin corners} $pins {
 puts [format "cts: legal tree, clk_core at ss from %.1f to %.1f ps; %d clock cells held" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $clock_cells]]
 
-# Port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
-timing_line $timing "tree built"
-
-# Placement repaired hold with ideal clocks, before any SRAM led its
-# registers, and put hold buffers ahead of some SRAM inputs (102 of 1,380 on
-# runs base-3 and base-4). With the lead set above, the plan holds those
-# inputs without buffers, so the chains of hold buffers that end on an SRAM
-# input are taken out here, and the hold repair below puts back only what the
-# tree's timing still needs.
-proc sram_hold_chains {} {
-  set found {}
-  foreach inst [sram_instances] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set buffer [$driver getInst]
-        if {![string match hold* [$buffer getName]]} break
-        dict set found [$buffer getName] 1
-        set net [[$buffer findITerm A] getNet]
-      }
-    }
-  }
-  return [dict keys $found]
-}
-set sram_hold_buffers [sram_hold_chains]
-puts "cts: [llength $sram_hold_buffers] hold buffers of the placement ahead of SRAM inputs"
-if {[llength $sram_hold_buffers]} {
-  # remove_buffers with no argument strips every buffer: the list is never empty here
-  remove_buffers {*}$sram_hold_buffers
-  set left [llength [sram_hold_chains]]
-  if {$left} {
-    error "cts: $left hold buffers ahead of SRAM inputs were not removed"
-  }
-  estimate_parasitics -placement
-  timing_line $timing "SRAM hold buffers out"
-}
-
-# Setup at SS, hold at FF
-set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt_cells
-repair_timing -setup -skip_last_gasp
-unset_dont_use $slvt_cells
-repair_timing -setup
-
-# Hold is repaired with scan_en free, so that the shift paths from each QN
-# to the next SI are held too; with the case analysis the clock gates pass
-# no edge in shift and those paths go untimed. The platform bars every xp67
-# cell, which takes the HB delay cells out as well: they are freed here, in
-# RVT, since one of them replaces several buffers.
-set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
-unset_dont_use $hold_cells
-unset_case_analysis [get_ports scan_en]
-puts "cts: hold endpoints failing before repair: [sta::endpoint_violation_count min]"
-repair_timing -hold -hold_margin $hold_margin_ps
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use $hold_cells
-
-# Legal placement
-detailed_placement
-check_placement -verbose
-foreach inst $clock_cells {
-  $inst setPlacementStatus PLACED
-}
-estimate_parasitics -placement
-timing_line $timing "repaired"
+# The tree, written for the repair session (flow/cts_repair.tcl). In this
+# session, repair_design after the scan chains were ordered stopped with a
+# segmentation fault (in dbNetwork::net, from RepairDesign::repairDriver); in
+# a session of its own on the written database it ran. A change to the
+# repair also starts from here, without building the tree again.
 close $timing
-
-write_db $run_dir/6_cts.odb
-
-# Reports
-set channel [open $reports/cts_clocks.txt w]
-foreach clock {clk_core clk_reg} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  foreach corner {ss ff} {
-    set latencies {}
-    dict for {pin corners} $pins {
-      if {[dict exists $corners $corner]} {
-        lappend latencies [expr {[dict get $corners $corner] * 1e12}]
-      }
-    }
-    puts $channel [format "%-8s %s: %5d sinks, latency mean %6.1f ps, min %6.1f, max %6.1f, skew %5.1f ps" \
-      $clock $corner [llength $latencies] [expr {[dict get $means $corner] * 1e12}] \
-      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
-      [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
-  }
-}
-puts $channel "SRAM clock pins against their registers (before timing repair)"
+set channel [open $reports/cts_sram.txt w]
 foreach line $sram_report {
-  puts $channel "  $line"
+  puts $channel $line
 }
 close $channel
-puts [exec cat $reports/cts_timing.txt $reports/cts_clocks.txt]
-report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.txt
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/cts_hold_paths.txt
-report_clock_skew -scenes {ss ff} -digits 1 > $reports/cts_skew.txt
+write_db $run_dir/6_tree.odb

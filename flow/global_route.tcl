@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold_margins.tcl
 
 read_db $run_dir/6_cts.odb
 read_corner_libs
@@ -45,14 +46,13 @@ estimate_parasitics -global_routing
 timing_line $timing "global route"
 
 # One repair on global-route parasitics. Hold as after the tree: scan_en
-# free for the shift paths, and the HB delay cells allowed.
+# free for the shift paths, margins by path kind, and the HB delay cells
+# allowed.
 repair_design
 repair_timing -setup
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin_ps
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_by_kind
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement

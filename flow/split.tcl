@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold_margins.tcl
 
 # Net split on the routed database: a net whose pins miss the slew limit
 # after the threshold ECO gets its loads shared among new buffers, and only
@@ -52,6 +53,7 @@ set split_min_loads 16
 # top that places a block reads hold inside it 4 to 6 ps worse than the block
 # alone, so the block keeps 10 ps.
 set split_hold_margin_ps 10.0
+# Scan-in links keep split_scan_hold_margin_ps (flow/hold_margins.tcl)
 set hold_cell BUFx2_ASAP7_75t_R
 # One cell's delay at FF with a single load, for the chain length
 set hold_cell_ps 8.0
@@ -648,6 +650,23 @@ proc hold_endpoints {margin} {
   return $found
 }
 
+# The margin of a hold endpoint by its kind: a scan flop's SI, or any other
+proc hold_margin_of {mterm} {
+  return [expr {$mterm eq "SI" ? $::split_scan_hold_margin_ps : $::split_hold_margin_ps}]
+}
+
+# Endpoints under the margin of their kind: {instance pin slack_ps}
+proc hold_endpoints_by_kind {} {
+  set found {}
+  foreach endpoint [hold_endpoints [expr {max($::split_hold_margin_ps, $::split_scan_hold_margin_ps)}]] {
+    lassign $endpoint inst mterm slack
+    if {$slack < [hold_margin_of $mterm]} {
+      lappend found $endpoint
+    }
+  }
+  return $found
+}
+
 # Hold endpoints of both corners' files: {{instance pin} worst_slack_ps}
 proc read_hold_endpoints {} {
   set worst [dict create]
@@ -721,7 +740,7 @@ switch -- $step {
     # session of its own
     set corner $::env(SPLIT_CORNER)
     set channel [open $run_dir/7_split_hold_$corner.txt w]
-    puts $channel "# endpoint, hold slack (ps) at $corner with scan_en free, under $split_hold_margin_ps ps"
+    puts $channel "# endpoint, hold slack (ps) at $corner with scan_en free, under $split_hold_margin_ps ps (SI: $split_scan_hold_margin_ps ps)"
     if {$::env(FLOW_ECO) eq "0"} {
       close $channel
       note "FLOW_ECO=0: no delay cells at $corner"
@@ -729,14 +748,14 @@ switch -- $step {
     }
     load_timing 7_eco.odb 7_eco.spef $corner
     unset_case_analysis [get_ports scan_en]
-    set endpoints [hold_endpoints $split_hold_margin_ps]
+    set endpoints [hold_endpoints_by_kind]
     foreach endpoint $endpoints {
       puts $channel $endpoint
       lassign $endpoint inst mterm slack
       note [format "hold %s: %s/%s at %.1f ps" $corner $inst $mterm $slack]
     }
     close $channel
-    note "hold $corner: [llength $endpoints] endpoints under $split_hold_margin_ps ps"
+    note "hold $corner: [llength $endpoints] endpoints under $split_hold_margin_ps ps (SI: $split_scan_hold_margin_ps ps)"
   }
   edit {
     read_db $run_dir/7_eco.odb
@@ -808,7 +827,7 @@ switch -- $step {
       if {[lsearch -exact $changed [$net getName]] >= 0} {
         error "split: hold endpoint $pin lies on a split net"
       }
-      set cells [expr {max(1, int(ceil(($split_hold_margin_ps - $slack) / $hold_cell_ps)))}]
+      set cells [expr {max(1, int(ceil(([hold_margin_of $mterm] - $slack) / $hold_cell_ps)))}]
       lassign [$iterm getAvgXY] ok px py
       if {!$ok} {
         error "split: hold endpoint $pin has no shape"
@@ -977,8 +996,8 @@ switch -- $step {
     set line [format "after the split %s: setup %7.1f ps, hold %6.1f ps (scan_en 0: %6.1f), slew violations %d, cap violations %d" \
       $corner $setup $hold $hold_func [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     note $line
-    set under [hold_endpoints $split_hold_margin_ps]
-    note "after the split $corner: [llength $under] endpoints under the hold margin of $split_hold_margin_ps ps"
+    set under [hold_endpoints_by_kind]
+    note "after the split $corner: [llength $under] endpoints under the hold margin of $split_hold_margin_ps ps (SI: $split_scan_hold_margin_ps ps)"
     foreach endpoint $under {
       note [format "  %s %s/%s: hold %.1f ps" $corner {*}$endpoint]
     }

@@ -23,7 +23,10 @@ proc must_exist {path} {
 }
 
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$run_dir/5_place.odb"}]
-foreach path [list $run_dir/2_floorplan.odb $check_db $run_dir/scan_chains.txt] {
+# The chain order that the database holds: placement's, or the tree stage's
+# for a later database
+set chain_path [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$run_dir/scan_chains.txt"}]
+foreach path [list $run_dir/2_floorplan.odb $check_db $chain_path] {
   must_exist $path
 }
 read_db $check_db
@@ -367,7 +370,7 @@ proc next_in_chain {net} {
   return [list end {}]
 }
 
-set chain_file [open $run_dir/scan_chains.txt]
+set chain_file [open $chain_path]
 set listed {}
 set current -1
 while {[gets $chain_file line] >= 0} {
@@ -420,7 +423,7 @@ for {set index 0} {$index <= $scan_reg_chain} {incr index} {
   if {$domain eq "clk_core"} { incr core_chains; lappend core_lengths [llength $traced] }
   set matches_file [expr {[dict exists $listed $index] && [dict get $listed $index flops] eq $names}]
   result [expr {$problem eq "" && $domain eq $want_domain && $matches_file && [llength $traced] > 0}] scan_chain_$index \
-    "[llength $traced] flops in $domain[expr {$problem ne "" ? ", $problem" : ""}][expr {$matches_file ? "" : ", differs from scan_chains.txt"}]"
+    "[llength $traced] flops in $domain[expr {$problem ne "" ? ", $problem" : ""}][expr {$matches_file ? "" : ", differs from [file tail $chain_path]"}]"
   result [expr {$last ne "" && ![string match $sync_first_stage $last]}] scan_end_$index "ends on $last"
 }
 result [expr {$core_chains == $scan_core_chains && $reg_chains == 1}] scan_domains "$core_chains chains in clk_core, $reg_chains in clk_reg"
