@@ -16,7 +16,7 @@ $(1)_dir := build/flow/$(1)
 build/flow/$(1)/7_split.odb: FORCE
 	$$(call require,$$(ECO_START_$(1)),$$(if $$(filter eco2,$(1)),eco1-layout,finish))
 	@STAGE_KEY="threads $$(ECO_THREADS)" $$(STAGE) build/flow/$(1)/7_split.hash $$@ \
-	  $$(ECO_START_$(1)) $$(dir $$(ECO_START_$(1)))scan_chains.txt eco/$(1).tcl $$(wildcard eco/$(1)_patch.v) \
+	  $$(ECO_START_$(1)) $$(dir $$(ECO_START_$(1)))6_scan_chains.txt eco/$(1).tcl $$(wildcard eco/$(1)_patch.v) \
 	  flow/functional_eco.tcl flow/held_route.tcl flow/eco_patch.tcl $$(FLOW_OPENROAD) $$(FLOW_SDC) /opt/signoff/sdc.tcl \
 	  $$(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
 	  sh -c 'dir=build/flow/$(1); mkdir -p $$$$dir/reports; rm -f $$$$dir/reports/$(1).txt; \

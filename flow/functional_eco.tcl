@@ -339,7 +339,7 @@ switch -- $step {
     set block [ord::get_db_block]
     set placed {}
     set fillers_removed 0
-    set channel [open [file dirname $::env(ECO_START)]/scan_chains.txt]
+    set channel [open [file dirname $::env(ECO_START)]/6_scan_chains.txt]
     set chains [split [string trimright [read $channel] \n] \n]
     close $channel
     set flop_master [[ord::get_db] findMaster $scan_flop]
@@ -349,7 +349,7 @@ switch -- $step {
 
     # The ECO's flops, and its patch's ties to the start database
     source eco/$eco.tcl
-    set channel [open $run_dir/scan_chains.txt w]
+    set channel [open $run_dir/6_scan_chains.txt w]
     puts $channel [join $chains \n]
     close $channel
 
