@@ -88,6 +88,32 @@ if {[llength $sram_hold_buffers]} {
   timing_line $timing "SRAM hold buffers out"
 }
 
+# The placement's other hold buffers were put in with ideal clocks and
+# BUFx2 cells only (the platform bars the HB delay cells there), up to
+# several on one path. They come out as well, and the repair below meets
+# each endpoint on the tree's arrivals, with an HB cell where placement
+# strung buffers.
+set placement_hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend placement_hold_buffers [$inst getName]
+  }
+}
+puts "cts: [llength $placement_hold_buffers] other hold buffers of the placement"
+if {[llength $placement_hold_buffers]} {
+  # remove_buffers with no argument strips every buffer: the list is never empty here
+  remove_buffers {*}$placement_hold_buffers
+  set left 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr left
+    }
+  }
+  puts "cts: $left hold buffers of the placement left in"
+  estimate_parasitics -placement
+  timing_line $timing "placement hold buffers out"
+}
+
 # Setup at SS, hold at FF
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
