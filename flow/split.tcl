@@ -636,11 +636,17 @@ proc region_markers {changed round} {
 
 # Endpoints under the hold margin with scan_en free, which covers the shift
 # paths too: {pin slack_ps}
+# The path ends are read to the end before any other timing query: a query
+# in between (the pin's slack) can free them, and reading one after that
+# stopped the session with a segmentation fault in Path::vertex (run base-5).
 proc hold_endpoints {margin} {
-  set found {}
+  set pins {}
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                  -slack_max [expr {$margin - 0.001}] -sort_by_slack] {
-    set pin [[$end path] pin]
+    lappend pins [[$end path] pin]
+  }
+  set found {}
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} {
       error "split: hold endpoint [get_full_name $pin] is no instance pin"
