@@ -284,11 +284,28 @@ proc window_wire_boxes {window} {
 # The nearest free site for a cell of the master near x y: inside a row,
 # clear of every cell and blockage, and with no other net's wire on the
 # clear layers over the cell
+# The nearest free site in the search window, else in a window twice and
+# then three times as wide and tall: on run base-5 a load group of net13530
+# at 178.1, 84.0 um had no free site within the first
 proc find_site {master cx cy placed} {
+  foreach scale {1 2 3} {
+    set site [find_site_within $master $cx $cy $placed [expr {$scale * $::search_dx}] [expr {$scale * $::search_dy}]]
+    if {$site ne ""} {
+      if {$scale > 1} {
+        note [format "site for %s at %.3f %.3f um found in the window %d times as large" \
+          [$master getName] [microns $cx] [microns $cy] $scale]
+      }
+      return $site
+    }
+  }
+  return ""
+}
+
+proc find_site_within {master cx cy placed search_dx search_dy} {
   set width [$master getWidth]
   set height [$master getHeight]
-  set dx [dbu $::search_dx]
-  set dy [dbu $::search_dy]
+  set dx [dbu $search_dx]
+  set dy [dbu $search_dy]
   set window [list [expr {$cx - $dx - $width}] [expr {$cy - $dy - $height}] [expr {$cx + $dx + $width}] [expr {$cy + $dy + $height}]]
   lassign $window wx0 wy0 wx1 wy1
   set cells {}
