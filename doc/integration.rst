@@ -64,9 +64,20 @@ Scan
 ``clk_reg``, and they shift on the rising edge. Scan flops have only an
 inverted output, so a chain inverts its data at each flop. The bridge's test
 controller must allow for that or use the chain order that the flow writes
-(``build/flow/base/scan_chains.txt``, each chain's flops from ``scan_in`` to
-``scan_out``; each ECO revision writes its own in ``build/flow/eco1`` and
-``build/flow/eco2``).
+(``build/flow/base/6_scan_chains.txt``, each chain's flops from ``scan_in``
+to ``scan_out``; each ECO revision writes its own in ``build/flow/eco1`` and
+``build/flow/eco2``). Placement stitches the chains by location, and once
+the clock tree is built each chain is put in the order of the tree: its
+flops grouped by leaf net, the leaf nets by the net above them, so that
+every link but one a leaf group joins two flops of one leaf net. The chains
+keep their flops and lengths through the reordering; ``scan_chains.txt``
+beside it is placement's order, which the final layout no longer has.
+
+The scan-in links are repaired to 5 ps of hold at the tree and global-route
+stages and 3 ps after routing, where data paths keep 15 ps and 10 ps
+(the specification's Hold margins). A link's two clock paths part low in
+the tree, so a flat analysis at the bridge should read these links as the
+block does; the 3 ps is left for what it may still differ.
 
 Timing budgets at the pins
 ==========================

@@ -508,7 +508,7 @@ where its two clock paths part:
 - Within one leaf net, the two paths part only on the leaf wire, so the
   pessimism removed on the common path takes back nearly all of the derates,
   and a link holds with no delay cell: at least +13 ps at FF on release 1.0,
-  20 ps or more for 99% of such links.
+  19 ps or more for 99% of such links.
 - Across leaf nets, each path keeps its derate from the point where the two
   part. On release 1.0, where the chains followed location, 9,988 of the
   12,973 links crossed leaf nets, and 7,604 of those were under 15 ps at FF

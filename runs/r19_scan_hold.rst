@@ -90,11 +90,11 @@ margins section:
    platform bars the HB cells there; the tree-stage repair puts back what
    the real arrivals need, with one HB cell where placement strung buffers.
 
-The smallest delay cell for each remaining link was ruled out: the count is
-what the aim and the rows' sites care about, and a cell smaller than HB4
-would need two where one serves today; the 164 HB4 cells on scan-in links
-of attempt C below take 16.7 um2 (0.15% of the cell area), so HB1 cells in
-their place would save under 7.5 um2.
+The smallest delay cell for each remaining link was ruled out. The aim
+counts cells, and a cell with less delay than HB4 would leave some links
+needing two where one serves today; in area, the 189 HB4 cells on scan-in
+links at base-5's global route take 19.3 um2 (0.18% of the cell area), so
+HB1 cells (0.058 against 0.102 um2) in their place would save under 8.4 um2.
 
 Attempts
 --------
