@@ -45,10 +45,17 @@ set overflow 0
 estimate_parasitics -global_routing
 timing_line $timing "global route"
 
-# One repair on global-route parasitics. Hold as after the tree: scan_en
-# free for the shift paths, margins by path kind, and the HB delay cells
-# allowed.
-repair_design
+# One repair on global-route parasitics. Electrical repair as after the
+# tree: scan_en free, so that its buffer tree is not taken for a constant
+# net and left alone, and 10% slew and capacitance margins, so that a net
+# at its limit on global-route parasitics does not go over it once routed
+# (on run base-5, three nets of 74 to 103 loads were over it after detailed
+# routing and the timing ECO, and the split stage's rounds around them did
+# not converge). Hold as after the tree: scan_en free for the shift paths,
+# margins by path kind, and the HB delay cells allowed.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
