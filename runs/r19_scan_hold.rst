@@ -148,3 +148,32 @@ The tree is the same in all three, so is its skew: the own clock report on
 base-5's global-route database (placement estimates of the wires) reads
 ``clk_core`` 28.0 ps at SS and 22.5 ps at FF, port registers within 7.4 ps
 and 11.1 ps of the mean, ``clk_reg`` 11.0 ps and 4.0 ps; all pass.
+
+Base-5 after global route
+-------------------------
+
+Detailed routing of base-5 (12 threads) took 2 h 15 min. Its markers after
+each iteration were 19,560, 2,233, 1,280, 65, 35, 17, 14, 12, 12 and 0
+(r18: 18,607 after the first), with 550,905 um of wire against r18's
+534,881 um. On the extracted routed database the timing ECO stage began at
+setup -15.1 ps (TNS -69.7 ps) and hold -0.9 ps, and ended at SS with setup
++5.3 ps and hold +5.2 ps; at FF one scan-in link (``u_zone_map.valid_1``'s
+SI) was at -0.4 ps, and 16 pins at SS and 48 at FF were over their slew or
+capacitance limits.
+
+The split stage then split three nets of 74, 103 and 99 loads with 11
+buffers and put 6 delay cells ahead of hold endpoints. Its route rounds did
+not converge: the router's check found markers between the changed nets and
+14 others after the first round, 11 after the second and 22 after the
+third, and the fourth round routed 73 nets again, in a window of about
+130 x 80 um in the logic strip that held over 200 of the check's markers.
+The machine that held base-5 was then replaced, with its build folder, so
+the fourth round's end, the finish stage and the sign-off were not seen.
+
+The global-route stage had repaired slew and capacitance on global-route
+parasitics with no margin and with ``scan_en`` held at 0 by the func SDC,
+so that the scan-enable buffer tree was left out of that repair, while the
+tree stage repairs with ``scan_en`` free and 10% margins. Commit 612fcdb
+makes the global-route repair the same as the tree stage's. Which nets the
+three were was not read before the database was lost; the change is judged
+by the split stage's work on the next run (base-6).
