@@ -249,6 +249,50 @@ it.
      - 0 router markers
      - 11,678 (base)
      - r18_release.rst
+   * - base-5a
+     - scan order by leaf net (not committed), margins of dbf4e60
+     - tree stage
+     - 55,665
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - r19_scan_hold.rst
+   * - base-5b
+     - dbf4e60
+     - global route
+     - 55,665
+     - -1.0
+     - not read
+     - +4.8
+     - 0
+     - not run
+     - not read
+     - r19_scan_hold.rst
+   * - base-5
+     - 06ff1d5 to 019d361
+     - split stage (route rounds not converging when the machine was replaced)
+     - 55,665
+     - -0.9 at global route; -15.1 routed, +5.3 after the timing ECO
+     - -1.5 at global route; -69.7 routed
+     - +5.0 at global route; -0.4 at FF after the timing ECO
+     - 0
+     - 0 router markers
+     - not read
+     - r19_scan_hold.rst
+   * - base-6
+     - 612fcdb
+     - detailed route (see record)
+     - 55,665
+     - -0.9 at global route
+     - -1.7 at global route
+     - +5.0 at global route
+     - 0
+     - see record
+     - not read
+     - r19_scan_hold.rst
 
 RTL freeze
 ----------

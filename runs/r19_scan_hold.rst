@@ -177,3 +177,26 @@ tree stage repairs with ``scan_en`` free and 10% margins. Commit 612fcdb
 makes the global-route repair the same as the tree stage's. Which nets the
 three were was not read before the database was lost; the change is judged
 by the split stage's work on the next run (base-6).
+
+Base-6
+------
+
+Run base-6 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit 612fcdb with an empty build folder and the lock folder beside it, on
+a new machine of the same kind. Synthesis, floorplan, grid and placement
+took 19 min (07:45 to 08:04), the tree session 24 min, the repair session
+19 min and global route 33 min. The tree stage ended as base-5's did
+(setup +0.7 ps, hold +5.0 ps, 576 hold and delay cells, 58.8 um2). The
+global-route repair, now with ``scan_en`` free and the margins, found 5
+slew violations and put 6 buffers on 5 nets; the stage then ended as
+base-5's: no overflow (usage 18.99%; M2 37.0%, M3 29.1%, M4 33.7%, M5 7.3%,
+M6 15.8%, M7 0.5%), setup -0.9 ps (TNS -1.7 ps), hold +5.0 ps, 657 hold
+and delay cells (67.1 um2).
+
+Detailed routing (12 threads) began at 09:20. Its first iteration took
+1 h 11 min and left 19,979 markers, the second 1 h 26 min and left 2,150;
+both took longer than base-5's whole route would suggest (2 h 15 min for
+all ten iterations there). The run was stopped with the session while the
+later iterations ran, so the timing ECO, the split stage and sign-off of
+base-6 were not reached; the global-route database is the point to go on
+from.
