@@ -65,6 +65,34 @@ resolved port-delay files (`make port-delays`, written from this run's
 final databases), the ECO picture and documents; no stage of the layout
 changed after 686aedc.
 
+## Release 1.1 (in progress)
+
+Release 1.1 is to sign off the three revisions again with the scan-path hold
+cells removed at their cause; release 1.0 above stays the signed-off release
+until it does. On release 1.0's final base, 8,005 hold and delay cells
+(807.6 um2, 10.9% of the placed cells) stand in the base, 7,249 of them
+ahead of scan inputs only: the chains were stitched by location before the
+tree, so 77% of their links join flops on different clock leaf nets, where
+the derates on the two branches (19 ps at the median at FF) put most links
+under the tree stage's 15 ps repair margin (`runs/r19_scan_hold.rst`). The
+flow now orders each chain by clock leaf once the tree is built, repairs
+scan-in links to 5 ps (3 ps after routing) and data paths to 15 ps (10 ps),
+as the specification's Hold margins section derives, takes the placement's
+ideal-clock hold buffers out before the tree-stage repair, and repairs slew
+at global route with `scan_en` free and 10% margins. On run base-6 (commit
+612fcdb) the tree stage ends with 576 hold and delay cells and global route
+with 657 (67.1 um2), with no overflow, setup -0.9 ps and hold +5.0 ps; the
+aim is at most 1,000. Detailed routing, the timing ECO, the split stage,
+the ECOs and sign-off of the new base have not been reached on this flow
+yet (run base-5 reached the split stage, whose route rounds did not
+converge; base-6 changes the global-route repair for that). The RTL is
+unchanged (1771487).
+
+The locked limits changed after release 1.0: they no longer add `macro_mw`
+to the SRAM model's own 3.0 mW, so power and IR drop now count each SRAM at
+3 mW, as the requirements do. The power and IR figures of release 1.0 in
+the table below were made under the old count (6 mW a SRAM).
+
 ## Targets
 
 ### By revision
@@ -200,7 +228,9 @@ in its commit message.
   the most that the stage allows, and rerouted the clock leaf net of the gaze
   port registers on the way. Run base-4 needed four in both of its split
   runs as well, the last with no marker left between a changed net and
-  another. Nothing shows that the rounds always converge.
+  another. Nothing shows that the rounds always converge, and on run base-5
+  they did not: markers with 14, 11 and 22 other nets after the first three
+  rounds, and 73 nets in the fourth (`runs/r19_scan_hold.rst`).
   Four router-check markers on `net9183_split2` alone, where its own M2 wire
   covers the flagged gap, are counted and left; `routing` does not list them.
   The same check over the wider region of run base-3 hold finds 616 markers
@@ -257,17 +287,13 @@ in its commit message.
   between SRAMs, so the FF spread is 28 ps around the plan's 60 ps. Setup
   into the SRAMs passes sign-off at SS with these leads. Trimming them after
   routing was not tried on base-4.
-- On run base-3, hold repair after the tree added 6,535 cells, and 7,228 of the 7,695 pins
-  at the ends of the hold-cell chains are scan inputs (SI). On the final
-  database of base-3 hold (FF alone, extracted wires, `scan_en` free),
-  7,357 SI pins sit behind one or two hold cells; the clock arrival at the
-  capturing flop is within 20 ps of the launching flop's for 7,356 of them
-  (-17 to +22 ps), their hold slack is +17 to +79 ps, and taking away the
-  chain's delay (QN to SI, wire included) would leave +20 ps or more on 155,
-  +10 to +20 ps on 5,204, 0 to +10 ps on 1,553 and less than 0 on 445. So
-  skew calls for few of them: most are the flow's 15 ps repair margin at the
-  tree stage, met with HB cells of about 40 ps each, which overshoot it.
-  Removing them on the routed database was not tried.
+- Scan-path hold cells: release 1.0's base holds 8,005 hold and delay
+  cells, 7,249 of them ahead of scan inputs only, because its chains follow
+  placement rather than the clock tree (`runs/r19_scan_hold.rst`). The fix
+  (chains ordered by clock leaf after the tree, hold margins by path kind)
+  brings the count to 657 at global route on run base-6, but no layout with
+  it has been routed through the split stage and signed off yet, so release
+  1.0 still ships the 8,005.
 - Detailed routing took 1 h 56 min at 12 threads with a peak of 35.5 GB on
   run base-4 (3 h 25 min to 5 h at 8 threads on base-3), so only one can run
   at a time here. Its first iteration leaves about 18,600 markers (base-4:
@@ -301,10 +327,11 @@ in its commit message.
   rounds; the trial on three flops still had two pairs after the sixth
   round, the most the stage allows, and left them to sign-off's `routing`
   check (`runs/r15_base_closure.rst`).
-- The limits count each SRAM at 6 mW in power and IR drop (the model's
-  3 mW and another 3 mW that `macro_mw` adds), where the requirements count
-  3 mW, so both figures are pessimistic. `signoff/pending` lists it; the
-  locked file is unchanged.
+- Release 1.0's power and IR figures count each SRAM at 6 mW (the model's
+  3 mW and another 3 mW that the limits then added). The locked limits now
+  count 3 mW, as the requirements do; no full sign-off under them has been
+  run yet, so `signoff/pending` keeps the item until one shows the SRAMs'
+  share.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
 - The RTL's latency assertion takes a block's last read address to be five
