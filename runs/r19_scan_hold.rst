@@ -193,10 +193,14 @@ base-5's: no overflow (usage 18.99%; M2 37.0%, M3 29.1%, M4 33.7%, M5 7.3%,
 M6 15.8%, M7 0.5%), setup -0.9 ps (TNS -1.7 ps), hold +5.0 ps, 657 hold
 and delay cells (67.1 um2).
 
-Detailed routing (12 threads) began at 09:20. Its first iteration took
-1 h 11 min and left 19,979 markers, the second 1 h 26 min and left 2,150;
-both took longer than base-5's whole route would suggest (2 h 15 min for
-all ten iterations there). The run was stopped with the session while the
-later iterations ran, so the timing ECO, the split stage and sign-off of
-base-6 were not reached; the global-route database is the point to go on
-from.
+Detailed routing (12 threads) began at 09:20. Its iterations left 19,979
+markers (1 h 11 min), 2,150 (1 h 26 min), 1,306 (51 min) and 38 (30 min);
+the fifth was at 12 markers at 60% of its work at 13:31, when the session's
+time to land ran out and the run was stopped with it. Base-5's ten
+iterations had taken 2 h 15 min in all, with 19,560, 2,233, 1,280 and 65
+markers after the first four, so base-6 routes as it did but each iteration
+took longer here; the cause of that was not looked into. The timing ECO, the
+split stage and sign-off of base-6 were not reached. Its global-route
+database, if kept, is the point to go on from; otherwise the run is repeated
+from a clean build folder, where every stage up to global route is
+expected to repeat (base-6 matched base-5 there).
