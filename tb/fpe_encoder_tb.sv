@@ -161,7 +161,7 @@ module fpe_encoder_tb;
 
     if (workload) begin
       if (ring15_intervals == 0) begin
-        report_error("workload: no interval between enc_last transfers of all-fovea frames was seen");
+        report_error("workload: no interval between enc_last transfers of whole packed lines of all-fovea frames was seen");
       end else begin
         packed_line_cycles = (2 * ring15_interval_sum + ring15_intervals) / (2 * ring15_intervals);
         $display("FIGURE packed_line_cycles %0d", packed_line_cycles);
@@ -535,6 +535,7 @@ module fpe_encoder_tb;
     int packed_lines;
     int pixels;
     int limit;
+    logic whole_line;
 
     start = header[63];
     index = int'(header[62:50]);
@@ -576,12 +577,14 @@ module fpe_encoder_tb;
                              {header[21:7], 1'b0}, open_frame.density));
 
     // Word limit of the line
+    whole_line = 1'b0;
     packed_lines = packed_lines_of(int'(open_frame.kept));
     if (index >= packed_lines) begin
       report_error($sformatf("header %h: index %0d, but the frame has only %0d packed lines", header, index,
                              packed_lines));
     end else begin
       pixels = index == packed_lines - 1 ? int'(open_frame.kept) - 2048 * (packed_lines - 1) : 2048;
+      whole_line = pixels == 2048;
       limit = 4 * ((pixels + 7) / 8);
       if (int'(open_frame.budget) < limit)
         limit = int'(open_frame.budget);
@@ -590,8 +593,9 @@ module fpe_encoder_tb;
                                limit));
     end
 
-    // Line interval of all-fovea frames
-    if (open_frame.gaze_ring == 4'd15) begin
+    // Line interval of whole packed lines of all-fovea frames
+    // A frame's short last line ends a run of intervals, because it leaves sooner than a whole line.
+    if (open_frame.gaze_ring == 4'd15 && whole_line) begin
       if (previous_line_ring15) begin
         ring15_interval_sum += cycle - ring15_last_cycle;
         ring15_intervals++;
