@@ -17,6 +17,7 @@ help:
 	@echo "make unit           unit testbenches of the front end, back end and control units"
 	@echo "make survivors      outputs of the surviving sign-off mutants and a control mutant against the RTL"
 	@echo "make latency-check  block latency on the bench runs with a checker bound in, and broken copies it must catch"
+	@echo "make reset-reach    unreset registers see a reset only through a register, on the RTL and broken copies"
 	@echo "make place          synthesis, floorplan, power grid, scan and placement (FLOW_RUN=base)"
 	@echo "make eco-bench      bench runs on the patched copy of an ECO (ECO=eco1 or eco2, RUNS='...' for some)"
 	@echo "make eco-function   sign-off function checks of an ECO's patched copy (ECO=eco1 or eco2)"
@@ -71,8 +72,14 @@ assertion-bad:
 latency-check:
 	tests/latency/run.sh
 
+# Registers that keep their state through a reset see that reset only through
+# a register of their clock, on the RTL and on broken copies that must fail
+.PHONY: reset-reach
+reset-reach:
+	scripts/reset_reach.sh
+
 # The command that .ci/run calls
-test: model-check cases-check assertion-bad latency-check signoff-function eco-test place check-floorplan check-floorplan-bad signoff-early
+test: model-check cases-check assertion-bad latency-check reset-reach signoff-function eco-test place check-floorplan check-floorplan-bad signoff-early
 
 include flow/flow.mk
 include flow/backend.mk

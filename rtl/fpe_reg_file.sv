@@ -61,13 +61,15 @@ module fpe_reg_file
 
   // Write stage
   // A write is registered with its decoded target and clamp compares, and
-  // lands a cycle after the access. The stage takes the core reset directly
-  // rather than reset_local, so that a write in the first cycle after a reset
-  // still lands. The status sets are delayed by the same cycle, so a set in
-  // the access cycle of a clear still wins.
+  // lands a cycle after the access, so a write in the first cycle after a
+  // reset lands when reset_local is already low. The write-data registers
+  // keep their state through a reset, so their gate enable sees the reset
+  // only through the register port's registered copy in acc_valid. The status
+  // sets are delayed by the same cycle, so a set in the access cycle of a
+  // clear still wins.
   logic write;
 
-  assign write = acc_valid && acc_we && !rst;
+  assign write = acc_valid && acc_we;
 
   logic        control_write;
   logic        budget_write;

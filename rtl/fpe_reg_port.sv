@@ -5,10 +5,20 @@
 // synchronizer and the acknowledge flop ignore the core reset, so an access
 // is never repeated or lost by it. A write also waits while write_hold is
 // high, which covers a TUSER beat waiting for its frame snapshot.
+//
+// Each reset is asserted asynchronously. The registers here that keep their
+// state through a reset (the holding registers, the acknowledge flop and the
+// read data) and the enables of their clock gates see their own domain's
+// reset only through one register, rst_reg_stage1 or rst_core_stage1, so all
+// of them take one value of it at any edge. Each of the two samples the
+// reset synchronizer's next output: it is set at the first edge after the
+// reset arrives, with the rest of that cycle to resolve, and cleared on the
+// same edge as the synchronized reset.
 
 module fpe_reg_port (
   input  logic        clk_reg,
   input  logic        rst_reg,
+  input  logic        rst_reg_next,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -18,6 +28,7 @@ module fpe_reg_port (
 
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        scan_en,
   input  logic        write_hold,
   output logic        acc_valid,
@@ -55,7 +66,13 @@ module fpe_reg_port (
   logic [15:0] addr_hold;
   logic [31:0] wdata_hold;
 
-  assign start = req_pin && !req_level && !ack_sync && !reg_ack && !rst_reg;
+  logic        rst_reg_stage1;
+
+  always_ff @(posedge clk_reg) begin
+    rst_reg_stage1 <= rst_reg_next;
+  end
+
+  assign start = req_pin && !req_level && !ack_sync && !reg_ack && !rst_reg_stage1;
 
   fpe_clock_gate u_hold_gate (
     .clk         (clk_reg),
@@ -122,7 +139,13 @@ module fpe_reg_port (
     .q   (req_sync)
   );
 
-  assign access = req_sync && !ack_level && !rst && !(write_hold && we_hold);
+  logic rst_core_stage1;
+
+  always_ff @(posedge clk) begin
+    rst_core_stage1 <= rst_next;
+  end
+
+  assign access = req_sync && !ack_level && !rst_core_stage1 && !(write_hold && we_hold);
 
   always_ff @(posedge clk) begin
     ack_level <= req_sync && (ack_level || access);
