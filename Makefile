@@ -34,7 +34,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check
 	python3 model/gen_cases.py $(NUM_QUANTIZERS) build/cases-check > /dev/null
-	diff -r -x floorplan_bad -x backflow_bad -x assertion_bad -x latency_bad tests/cases build/cases-check
+	diff -r -x floorplan_bad -x backflow_bad -x assertion_bad -x latency_bad -x reset_reach_bad tests/cases build/cases-check
 
 # Simulation
 bench:

@@ -17,7 +17,7 @@ eco-bench: eco-src
 eco-cases-check: eco-src
 	cd $(ECO_SRC) && rm -rf build/cases-check && \
 	  python3 model/gen_cases.py $(NUM_QUANTIZERS) build/cases-check > /dev/null && \
-	  diff -r -x floorplan_bad -x backflow_bad -x assertion_bad -x latency_bad -x eco_bad tests/cases build/cases-check
+	  diff -r -x floorplan_bad -x backflow_bad -x assertion_bad -x latency_bad -x reset_reach_bad -x eco_bad tests/cases build/cases-check
 
 # Latency checker and RTL assertions on the patched RTL, with the broken copies that each must catch.
 # The assertion runner finds its root from its own folder, so it runs from a copy inside the tree.
