@@ -112,7 +112,7 @@ its severity, the fix, and the test or run that covers it. Bench runs are the
        took its acknowledge for the next request.
      - medium
      - The core's request synchronizer and acknowledge flop are not reset by
-       the core reset, and no access starts during the reset.
+       the core reset, and no access starts after the reset's first core edge.
      - control unit testbench, bench run ``reset_core``
    * - B5
      - With no defined frame end, a frame's last packed line stayed in the

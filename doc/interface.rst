@@ -179,12 +179,14 @@ The register port is a four-phase handshake in ``clk_reg``:
 4. The block drops ``reg_ack``. The requester may raise ``reg_req`` again on
    the next edge.
 
-``reg_rdata`` holds its value from the acknowledge until the next read's
-acknowledge, and reads as zero for a write. An access takes about six
-``clk_reg`` cycles. Inside, the request level crosses into ``clk_core``
-through two flops, the core performs the access in one cycle and holds the
-read data, and the acknowledge level comes back through two flops in
-``clk_reg``.
+``reg_rdata`` is loaded at each acknowledge, with the read data for a read and
+zero for a write, and holds until the next acknowledge. With ``clk_core`` at
+943 ps and ``clk_reg`` at 8 ns, a requester that raises ``reg_req`` after a
+rising edge of ``clk_reg`` sees ``reg_ack`` high at the sixth rising edge after
+it, unless the access waits (see Requests that meet). Inside, the request
+level crosses into ``clk_core`` through two flops, the core performs the access
+in one cycle and holds the read data, and the acknowledge level comes back
+through two flops in ``clk_reg``.
 
 Registers
 =========
@@ -215,7 +217,9 @@ frame in flight.
      - 11:0
      - read/write
      - 3840
-     - ``FRAME_LINES``, lines per frame; writes outside 1 to 3,840 are clamped into it
+     - ``FRAME_LINES``, lines per frame. Writes are clamped into 1 to 3,840 on
+       the whole 32-bit value, so a write with bits set above the field reads
+       back as 3,840
    * - 0x0002
      - ``STATUS``
      - 1:0
@@ -228,7 +232,9 @@ frame in flight.
      - 10:0
      - read/write
      - 1024
-     - packed-line budget in 64-bit words; writes are clamped into 257 to 1,024
+     - packed-line budget in 64-bit words. Writes are clamped into 257 to
+       1,024 on the whole 32-bit value, so a write with bits set above the
+       field reads back as 1,024
    * - 0x0004
      - ``STEPS``
      - 19:0
@@ -279,10 +285,13 @@ Status bits
 Both ``STATUS`` bits are sticky. The datapath sets ``OVERRUN`` when it cuts a
 packed line at its limit, and in revision 2 it sets ``GUARD`` for every block
 that the end-of-line guard meets, including a block whose lowest fitting
-candidate was the last one anyway. Software clears a bit by writing 1 to it
-(0x1 for ``OVERRUN``, 0x2 for ``GUARD``), and a write of 0 leaves the bit as it
-is. A clear takes effect in the core cycle in which the access is performed,
-so a guard event later in the same line sets ``GUARD`` again.
+candidate was the last one anyway. ``GUARD`` is set no later than the transfer
+of the word that holds the guarded block's last code bit, and ``OVERRUN`` no
+later than the transfer of the cut line's ``enc_last`` word. Software clears a
+bit by writing 1 to it (0x1 for ``OVERRUN``, 0x2 for ``GUARD``), and a write of
+0 leaves the bit as it is. A clear takes effect in the core cycle in which the
+access is performed, so a guard event later in the same line sets ``GUARD``
+again.
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +357,13 @@ Requests that meet
      - a write acknowledged before the TUSER beat transfers applies to that
        frame, and a write requested after it applies from the next frame. For a
        write in flight across the TUSER beat the order is free, and it applies
-       to exactly one of the two. While a TUSER beat waits for a free snapshot,
-       register writes wait too
+       to exactly one of the two. Register writes wait from the transfer of a
+       TUSER beat that finds both snapshots in use until the older frame has
+       left
    * - Several writes between two TUSER beats
      - the last one applies to the next frame
+   * - A register access due at the first ``clk_core`` edge after a core reset arrives
+     - the access is performed at that edge, on the values from before the reset
    * - A register access while the core is in reset
      - the access waits, and is performed in the first cycle after the reset ends, on the reset values
    * - A read whose acknowledge is already in the synchronizer when the core reset arrives
@@ -359,7 +371,10 @@ Requests that meet
    * - A TUSER beat in the middle of a line or a frame
      - the old frame ends with the pixels already taken, its last packed line is closed, and the new frame starts at this beat
    * - A TUSER beat while two earlier frames are still in the block
-     - ``s_axis_tready`` holds it off until the older frame has left
+     - the block takes the TUSER beat, with the gaze sampled on its edge, and
+       at most one more beat, then holds ``s_axis_tready`` low until the older
+       frame has left. A frame has left the block once its last block is
+       coded, before its ``enc_last`` word transfers
    * - ``enc_ready`` low at a packed-line or frame end
      - the ``enc_last`` word waits like any other, and the next line's header follows it
 
@@ -369,13 +384,20 @@ Resets
 A core reset (``rst_core_n`` low) clears the datapath and the configuration
 registers to their reset values, ``STATUS`` included. From the edge on which it
 arrives until it is released through the synchronizer, ``s_axis_tready`` and
-``enc_valid`` are low, and the register port gives no new acknowledge. Both ready and valid are gated
+``enc_valid`` are low. Both ready and valid are gated
 at their pins by the asynchronously asserted reset, so no transfer completes in
 the cycle in which the reset arrives. After a core reset the block drops beats
 until the first TUSER beat, and frames and packed lines start afresh. The
 register port's request synchronizer and acknowledge flop are not reset by the
 core reset, so an acknowledge in flight completes once and a pending request is
-performed once, after the reset.
+performed once, after the reset. An access due at the first ``clk_core`` edge
+after the reset arrives is still performed there, on the values from before
+the reset, and acknowledged. Later ones wait until the reset ends.
+
+The port's registers that keep their state through a reset, and the enables of
+their clock gates, see each reset only through one register of their own
+clock. A reset that arrives at an access edge therefore never splits an access,
+so an acknowledged read always returns its own register's value.
 
 Each reset pin must be held low for at least two cycles of its own clock and
 at least four cycles of ``clk_core``. Each is released through a two-flop
@@ -385,8 +407,11 @@ stay low for at least the next two ``clk_core`` edges.
 A register-port reset (``rst_reg_n`` low) withdraws the request and drops
 ``reg_ack``, and leaves the datapath running with its current settings and
 ``STATUS`` as it is. An access that the core has already performed stays
-performed, and its acknowledge is lost. A new request is taken once the core's acknowledge of the
-old one has returned to zero.
+performed, and its acknowledge is lost. This includes a request taken at the
+first ``clk_reg`` edge after the reset arrives, which the core performs with its
+own address and data. A new request is taken once the core's acknowledge of
+the old one has returned to zero. A register-port reset clears ``reg_rdata`` to
+zero, and a core reset leaves it unchanged.
 
 The address, write-data and read-data holding registers have no reset, so a
 reset only withdraws a request and never changes data that the other domain

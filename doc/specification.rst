@@ -134,9 +134,12 @@ On the TUSER beat the gaze port is sampled and every datapath setting of the
 register file is copied into a frame snapshot. The snapshot travels with the
 frame, so each unit and each packed-line header use the settings of the frame
 that their data came from. Two snapshots exist, so at most two frames are in the
-block at once. A TUSER beat whose snapshot is still in use by the frame before
-last is held off by ``s_axis_tready``. That happens only with frames shorter than
-one packed line.
+block at once, apart from a TUSER beat that waits for its snapshot and at most
+one beat after it. A TUSER beat waits when its snapshot is still in use by the
+frame before last, which happens only with frames shorter than one packed line.
+The beat is taken, with the gaze sampled on its edge, and ``s_axis_tready`` then
+stays low until that frame has left the block. Register writes wait from the
+beat's transfer until then, so the snapshot holds the settings at its transfer.
 
 Foveation
 =========
@@ -220,7 +223,7 @@ Block code
 
 A packed line of L pixels is coded as nb = ceil(L / 8) blocks of 8 pixels.
 The last block of a short line is filled up to 8 pixels with copies of pixel
-L - 1, and the decoder drops them. Each block is coded by one of
+L - 1, and a decoder that knows L drops them. Each block is coded by one of
 ``NUM_QUANTIZERS`` candidates, candidate j with step q(j) in 1 to 9. Candidates
 0 to ``NUM_QUANTIZERS`` - 2 take their steps from the ``STEPS`` register. The
 last candidate has the fixed step 9, so the coarsest code of a block is always
@@ -288,7 +291,9 @@ step field of zero therefore marks the end of a line's blocks for the decoder. T
 sends no padding, so a line never costs more output cycles than its code.
 
 The decoder knows each frame's line length and line count from the panel
-format, so it knows each packed line's pixel count.
+format, so it knows each packed line's pixel count, except the last packed line
+of a frame cut short by a TUSER beat. Of that line it knows only the block
+count, and up to seven pixels of its last block are copies of pixel L - 1.
 
 Rate control
 ============
