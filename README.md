@@ -111,7 +111,7 @@ the table below were made under the old count (6 mW a SRAM).
 | `clk_core` insertion, mean (ps) | recorded | 383.9 SS, 222.2 FF | 383.9 SS, 222.2 FF | 383.9 SS, 222.2 FF |
 | Static IR drop, worst rail | 1.5% | 3.55 mV (0.56%) | 3.55 mV (0.56%) | 3.55 mV (0.56%) |
 | Power on the workload, SS | recorded | 81.1 mW (60.0 SRAMs, 10.4 clock, 1.9 leakage) | 81.1 mW (60.0 SRAMs, 10.4 clock, 1.9 leakage) | 81.2 mW (60.0 SRAMs, 10.4 clock, 1.9 leakage) |
-| Workload bench (worst run) | at most 1,024 cycles, 0 stalls | 1016 cycles a packed line, 0 input stalls | 1016 cycles a packed line, 0 input stalls | 1016 cycles a packed line, 0 input stalls |
+| Workload bench (worst run) | at most 1,024 cycles, 0 stalls | 1,024 cycles a packed line, 0 input stalls (r20) | 1,024 cycles a packed line, 0 input stalls (r20) | 1,024 cycles a packed line, 0 input stalls (r20) |
 | Bench coverage | 90% | 99.80% lines, 98.88% branches | 99.54% lines, 97.54% branches | 99.54% lines, 97.54% branches |
 | Mutants caught | 85% of 30, 70% of 20 | 100% of 30, 80% of 20 | 100% of 30, 80% of 20 | 100% of 30, 80% of 20 |
 | Cells | about 48,000 | 55,665 synthesized, 73,764 placed | 55,829 synthesized, 73,800 placed | 55,735 synthesized, 73,811 placed |
@@ -123,7 +123,10 @@ the table below were made under the old count (6 mW a SRAM).
 | Four-state reset check, own check | no X | pass (424 cycles) | pass (424 cycles) | pass (424 cycles) |
 
 Commit 686aedc, release run r18, printed from its sign-off reports and
-own-check files by `scripts/release_table.py`. N/A: `antenna` (the kit has no
+own-check files by `scripts/release_table.py`, except the workload row: the
+bench now counts only intervals between whole packed lines, and `signoff run
+--only lock,design,bench` of release 1.0's RTL with that bench (commit
+4962797, run r20) gives 1,024 for each revision, the target with no margin. N/A: `antenna` (the kit has no
 antenna rules), `levels` (one level), `faults` (none planted), and `frozen`
 in the base (nothing to compare with). Power and IR drop rest on the SRAMs'
 typical-only model and count each SRAM at 6 mW (`signoff/pending`): they
@@ -140,8 +143,8 @@ the release run r18 gave the same base figures to the 0.1 ps, 0.1 mW and the cel
 | Hold at FF, 10 ps uncertainty | slack >= 0 | sign-off `slack` passes in both modes at every corner: worst +9.8 ps (FF, a scan input), +15.0 ps (TT), +7.2 ps (SS, `gaze_x[8]` to `u_input_port.gaze_pin[8]`) | 2acf580, base-4, sign-off run of r14 |
 | `clk_reg`, scan shift | 8 ns, 5 ns | sign-off `slack` passes in shift mode: setup +108.9 ps at SS, hold as in func | 2acf580, base-4, sign-off run of r14 |
 | Port budgets (380, 425, 470 ps, 3.2 ns) | as the specification | in the SDC from the mean clock arrival; early sign-off `sdc` passes | 1771487, base-2 |
-| Throughput, `packed_line_cycles` | at most 1,024 | 1,016 | 08d486a, bench `workload` |
-| Input stalls, `input_stall_cycles` | 0 | 0 | 08d486a, bench `workload` |
+| Throughput, `packed_line_cycles` | at most 1,024 | 1,024, over whole packed lines of all-fovea frames, so no margin | 4962797 and f584442, sign-off `bench`, run r20 |
+| Input stalls, `input_stall_cycles` | 0 | 0 | 4962797 and f584442, sign-off `bench`, run r20 |
 | Latency from a block's last read address to its last word | at most 11 cycles | worst 11 cycles over the twelve bench runs, measured by a checker bound into the RTL from each block's real last read address to its word on `enc_data` (`make latency-check`); an RTL assertion holds in every bench run too | RTL of 1771487, checker of d88ab47 |
 | Rate-control loop | at most 4 cycles | 1 cycle, held by an RTL assertion | 1771487, bench |
 | Cells | about 48,000 | 55,675 at synthesis with `NUM_QUANTIZERS` = 2 (78,877 with 4) | 1771487, base-2 and base-1 |
@@ -158,7 +161,7 @@ the release run r18 gave the same base figures to the 0.1 ps, 0.1 mW and the cel
 | DRC, LVS, antennas | clean | sign-off `drc` passes on the 113 of 561 windows that it samples, and on three more draws (seeds 37, 67 and 83) that together with it hold all twelve cells that the split stage added; `lvs` and `routing` pass (SRAMs as black boxes); `antenna` is N/A, the kit has no antenna rules; 0 detailed-router markers | 2acf580, base-4, sign-off run of r14 |
 | Slew | 0.32 ns | sign-off `electrical` passes in both modes at every corner: worst 313.8 ps at SS (`u_line_packer.g_queue[15].u_entry_gate.u_icg_clone0/SE`), 315.4 ps at FF | 2acf580, base-4, sign-off run of r14 |
 | Line and branch coverage | 90% | 99.8% lines (1,521 of 1,524), 98.9% branches (440 of 445), in CI | 32caeed + CI change, signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; the four survivors change no output in 5.2 million core cycles (`make survivors`) | 08d486a; 54f64ca |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (one more drawn mutant is equivalent); the three survivors change no output in 5.2 million core cycles (`make survivors`) | f584442, sign-off `mutants` and `make survivors`, run r20 |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 `runs/README.rst` has every run and its record.
@@ -172,14 +175,14 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test (22 to 39 minutes here): model self-checks, committed cases against the generator, the latency and rate-loop assertions tripped by broken RTL copies (`make assertion-bad`), the latency checker on every bench run and its broken copies (`make latency-check`), sign-off of lock, design, bench, coverage and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
+| `make test` | the CI test (22 to 39 minutes here): model self-checks, committed cases against the generator, the latency and rate-loop assertions tripped by broken RTL copies (`make assertion-bad`), the latency checker on every bench run and its broken copies (`make latency-check`), the reset-reach check on the RTL and its broken copies (`make reset-reach`), sign-off of lock, design, bench, coverage and mutants, synthesis to placement, floorplan check with its bad cases, and early sign-off on the placed database |
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
 | `make cts global-route route eco split finish views` | clock tree (the tree in one session, `6_tree.odb`; then in another the scan chains ordered by clock leaf, `6_scan_chains.txt`, and timing repair with hold margins by path kind, `flow/hold_margins.tcl`), global route with one repair, detailed routing (at `FLOW_ROUTE_THREADS`, 12, and alone on the machine: about 35 GB), timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit and a delay cell ahead of each endpoint under its hold margin (10 ps, 3 ps on scan-in links; new cells, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
 | `make hold-survey FLOW_RUN=base CHECK_STAGE=8_final` | hold and delay cells by master, ahead of scan inputs or data pins, and each scan-in link's clock arrivals and hold slack with and without its cells, at FF and SS (a measurement) |
 | `make unit-image FLOW_RUN=base` | the layout picture: placed cells by unit, SRAMs outlined and named |
-| `make survivors` | the sign-off's four surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
+| `make survivors` | the sign-off's three surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
 | `make signoff` | every base stage from a clean checkout to the views, then `scripts/signoff_all.sh`: the sign-off command on the base, ECO 1 built on the base's final database and ECO 2 on ECO 1's, each signed off (one sign-off command at a time) and each final layout's own checks with the base's bad cases; fails if any part fails. `SIGNOFF_FLAGS=--release` adds the release bars (about 5 h 40 min here) |
 | `make eco1-layout`, `make eco2-layout` | a functional ECO on the routed database before it: the patched RTL's synthesis for the equivalence check, the ECO stage (`flow/functional_eco.tcl` with its table in `eco/`), fill, GDS and views in `build/flow/eco1` or `eco2` |
 | `make port-delays FLOW_RUN=base` (or `eco1`, `eco2`) | each mode's hand-off SDC with the port delays that the sign-off helper resolves to, at SS, TT and FF, each checked against the block's SDC (`make port-delays-bad` shows the check failing) |
@@ -343,10 +346,10 @@ in its commit message.
   a stage after the merge. Blocks that meet output back-pressure are not
   checked, as the specification's count assumes `enc_ready` high. It runs on
   the RTL only, not on the netlist.
-- Four mutants survive the bench: the compressor's frame-tag flop toggling
+- Three mutants survive the bench: the compressor's frame-tag flop toggling
   between line takes (every reader samples it an even number of cycles
   later), the row filter's valid left unreset for the one cycle that the
-  line store's own reset masks, and two clock-gate enables that only open a
+  line store's own reset masks, and a clock-gate enable that only opens a
   bank more often. `make survivors` records every output on every clock edge
   of the RTL and of each survivor over the twelve bench runs from three start
   states and 100 random-harness seeds (5.2 million core cycles), and finds no
