@@ -5,7 +5,7 @@ ECO_SRC = build/eco/$(ECO)/src
 ECO_CONFIG = signoff/fpe_encoder_$(ECO).toml
 ECO_REVISIONS := eco1 eco2
 
-.PHONY: eco-src eco-bench eco-latency eco-cases-check eco-unit eco-bad eco-function eco-ci eco-test
+.PHONY: eco-src eco-bench eco-latency eco-cases-check eco-unit eco-bad eco-reset-reach eco-function eco-ci eco-test
 
 eco-src:
 	eco/eco_src.sh $(ECO)
@@ -40,6 +40,9 @@ eco-unit: eco-src
 eco-bad: eco-src
 	eco/bad_cases.sh $(ECO_SRC)
 
+eco-reset-reach: eco-src
+	scripts/reset_reach.sh $(ECO_SRC)/rtl $(ECO)
+
 eco-function: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO)_function
 
@@ -49,5 +52,5 @@ eco-ci: eco-src
 # Every ECO check of both revisions, for make test
 eco-test:
 	set -e; for eco in $(ECO_REVISIONS); do \
-	  $(MAKE) --no-print-directory eco-src eco-cases-check eco-unit eco-bad eco-latency eco-ci ECO=$$eco; \
+	  $(MAKE) --no-print-directory eco-src eco-cases-check eco-unit eco-bad eco-reset-reach eco-latency eco-ci ECO=$$eco; \
 	done

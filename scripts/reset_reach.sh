@@ -2,11 +2,16 @@
 # Reset-reach check (scripts/reset_reach.py) on the RTL, then on each broken
 # copy in tests/cases/reset_reach_bad, each of which must fail with the line
 # its first comment names.
+# Usage: scripts/reset_reach.sh [RTL_FOLDER [NAME]] (default rtl, named rtl)
 cd "$(dirname "$0")/.."
 set -o pipefail
 
+source_rtl=${1:-rtl}
+name=${2:-rtl}
+root=build/reset_reach/$name
+
 run() {   # name, RTL folder
-  local build=build/reset_reach/$1
+  local build=$root/$1
   mkdir -p "$build"
   local files=("$2/fpe_pkg.sv" $(ls "$2"/*.sv | grep -v '/fpe_pkg.sv$'))
   if ! RESET_REACH_JSON=$build/netlist.json FLOW_TOP=fpe_encoder FLOW_RTL="${files[*]}" \
@@ -18,11 +23,11 @@ run() {   # name, RTL folder
 }
 
 failed=0
-run rtl rtl
+run design "$source_rtl"
 status=$?
-cat build/reset_reach/rtl/check.log 2>/dev/null
-if [ $status -ne 0 ] || ! grep -q '^reset_reach: PASS$' build/reset_reach/rtl/check.log; then
-  echo "reset-reach: FAIL on rtl"
+cat $root/design/check.log 2>/dev/null
+if [ $status -ne 0 ] || ! grep -q '^reset_reach: PASS$' $root/design/check.log; then
+  echo "reset-reach: FAIL on $source_rtl"
   failed=1
 fi
 
@@ -31,14 +36,14 @@ cases=(tests/cases/reset_reach_bad/*.py)
 [ ${#cases[@]} -gt 0 ] || { echo "reset-reach: no bad cases"; exit 1; }
 for case in "${cases[@]}"; do
   name=$(basename "$case" .py)
-  build=build/reset_reach/$name
+  build=$root/$name
   expect=$(sed -n '1s/^# expect: //p' "$case")
   rm -rf "$build"
   mkdir -p "$build"
   if [ -z "$expect" ]; then
     echo "$name: MISS, no '# expect:' first line"; failed=1; continue
   fi
-  if ! python3 "$case" rtl "$build/rtl" > "$build/break.log" 2>&1; then
+  if ! python3 "$case" "$source_rtl" "$build/rtl" > "$build/break.log" 2>&1; then
     echo "$name: MISS, could not change the RTL ($(tail -1 "$build/break.log"))"; failed=1; continue
   fi
   run "$name" "$build/rtl"
