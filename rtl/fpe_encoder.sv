@@ -40,8 +40,6 @@ module fpe_encoder
   // Resets
   logic rst_core_sync_n;
   logic rst_reg_sync_n;
-  logic rst_core_next_n;
-  logic rst_reg_next_n;
   logic rst;
   logic rst_reg;
 
@@ -49,16 +47,14 @@ module fpe_encoder
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .scan_mode(scan_mode),
-    .rst_out_n(rst_core_sync_n),
-    .rst_next_n(rst_core_next_n)
+    .rst_out_n(rst_core_sync_n)
   );
 
   fpe_reset_sync u_rst_reg_sync (
     .clk(clk_reg),
     .rst_in_n(rst_reg_n),
     .scan_mode(scan_mode),
-    .rst_out_n(rst_reg_sync_n),
-    .rst_next_n(rst_reg_next_n)
+    .rst_out_n(rst_reg_sync_n)
   );
 
   assign rst = ~rst_core_sync_n;
@@ -91,7 +87,6 @@ module fpe_encoder
   fpe_reg_port u_reg_port (
     .clk_reg(clk_reg),
     .rst_reg(rst_reg),
-    .rst_reg_next(~rst_reg_next_n),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
@@ -100,7 +95,6 @@ module fpe_encoder
     .reg_rdata(reg_rdata),
     .clk(clk_core),
     .rst(rst),
-    .rst_next(~rst_core_next_n),
     .scan_en(scan_en),
     .write_hold(settings_hold),
     .acc_valid(acc_valid),

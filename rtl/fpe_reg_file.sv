@@ -61,8 +61,9 @@ module fpe_reg_file
 
   // Write stage
   // A write is registered with its decoded target and clamp compares, and
-  // lands a cycle after the access, so a write in the first cycle after a
-  // reset lands when reset_local is already low. The write-data registers
+  // lands a cycle after the access. The register port performs no access
+  // until a cycle after the core reset is released, so a write after a reset
+  // lands when reset_local is already low. The write-data registers
   // keep their state through a reset, so their gate enable sees the reset
   // only through the register port's registered copy in acc_valid. The status
   // sets are delayed by the same cycle, so a set in the access cycle of a

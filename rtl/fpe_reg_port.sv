@@ -9,16 +9,14 @@
 // Each reset is asserted asynchronously. The registers here that keep their
 // state through a reset (the holding registers, the acknowledge flop and the
 // read data) and the enables of their clock gates see their own domain's
-// reset only through one register, rst_reg_stage1 or rst_core_stage1, so all
-// of them take one value of it at any edge. Each of the two samples the
-// reset synchronizer's next output: it is set at the first edge after the
-// reset arrives, with the rest of that cycle to resolve, and cleared on the
-// same edge as the synchronized reset.
+// reset only through one register, rst_reg_held or rst_core_held, so all of
+// them take one value of it at any edge. Each is loaded from the
+// synchronized reset, so it is set at the first edge after the reset arrives,
+// with the rest of that cycle to resolve, and released one edge after it.
 
 module fpe_reg_port (
   input  logic        clk_reg,
   input  logic        rst_reg,
-  input  logic        rst_reg_next,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -28,7 +26,6 @@ module fpe_reg_port (
 
   input  logic        clk,
   input  logic        rst,
-  input  logic        rst_next,
   input  logic        scan_en,
   input  logic        write_hold,
   output logic        acc_valid,
@@ -66,13 +63,13 @@ module fpe_reg_port (
   logic [15:0] addr_hold;
   logic [31:0] wdata_hold;
 
-  logic        rst_reg_stage1;
+  logic        rst_reg_held;
 
   always_ff @(posedge clk_reg) begin
-    rst_reg_stage1 <= rst_reg_next;
+    rst_reg_held <= rst_reg;
   end
 
-  assign start = req_pin && !req_level && !ack_sync && !reg_ack && !rst_reg_stage1;
+  assign start = req_pin && !req_level && !ack_sync && !reg_ack && !rst_reg_held;
 
   fpe_clock_gate u_hold_gate (
     .clk         (clk_reg),
@@ -139,13 +136,13 @@ module fpe_reg_port (
     .q   (req_sync)
   );
 
-  logic rst_core_stage1;
+  logic rst_core_held;
 
   always_ff @(posedge clk) begin
-    rst_core_stage1 <= rst_next;
+    rst_core_held <= rst;
   end
 
-  assign access = req_sync && !ack_level && !rst_core_stage1 && !(write_hold && we_hold);
+  assign access = req_sync && !ack_level && !rst_core_held && !(write_hold && we_hold);
 
   always_ff @(posedge clk) begin
     ack_level <= req_sync && (ack_level || access);

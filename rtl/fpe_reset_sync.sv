@@ -4,8 +4,7 @@ module fpe_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n,
-  output logic rst_next_n
+  output logic rst_out_n
 );
 
   logic stage1;
@@ -23,10 +22,5 @@ module fpe_reset_sync (
 
   // Bypass in scan mode so the reset pin controls the chains directly
   assign rst_out_n = scan_mode ? rst_in_n : stage2;
-
-  // The value that rst_out_n takes at the next edge outside scan mode: it is
-  // asserted with rst_out_n and released one edge before it, so a register
-  // loaded from it follows rst_out_n's release on the same edge
-  assign rst_next_n = scan_mode ? rst_in_n : stage1;
 
 endmodule

@@ -10,7 +10,7 @@ for file in source.glob("*.sv"):
     shutil.copy(file, target)
 path = target / "fpe_reg_port.sv"
 text = path.read_text()
-old = "!ack_level && !rst_core_stage1 &&"
+old = "!ack_level && !rst_core_held &&"
 if text.count(old) != 1:
     sys.exit(f"core_access_raw_reset: expected one {old!r} in {path}")
 path.write_text(text.replace(old, "!ack_level && !rst &&"))

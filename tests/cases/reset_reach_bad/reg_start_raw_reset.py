@@ -10,7 +10,7 @@ for file in source.glob("*.sv"):
     shutil.copy(file, target)
 path = target / "fpe_reg_port.sv"
 text = path.read_text()
-old = "!reg_ack && !rst_reg_stage1;"
+old = "!reg_ack && !rst_reg_held;"
 if text.count(old) != 1:
     sys.exit(f"reg_start_raw_reset: expected one {old!r} in {path}")
 path.write_text(text.replace(old, "!reg_ack && !rst_reg;"))

@@ -34,23 +34,18 @@ module tb_reg_port;
     forever #(reg_period / 2.0) clk_reg = ~clk_reg;
   end
 
-  logic core_reset_next_n;
-  logic reg_reset_next_n;
-
   fpe_reset_sync u_core_reset (
-    .clk        (clk_core),
-    .rst_in_n   (rst_core_n),
-    .scan_mode  (1'b0),
-    .rst_out_n  (core_reset_n),
-    .rst_next_n (core_reset_next_n)
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (1'b0),
+    .rst_out_n (core_reset_n)
   );
 
   fpe_reset_sync u_reg_reset (
-    .clk        (clk_reg),
-    .rst_in_n   (rst_reg_n),
-    .scan_mode  (1'b0),
-    .rst_out_n  (reg_reset_n),
-    .rst_next_n (reg_reset_next_n)
+    .clk       (clk_reg),
+    .rst_in_n  (rst_reg_n),
+    .scan_mode (1'b0),
+    .rst_out_n (reg_reset_n)
   );
 
   // Device under test
@@ -79,7 +74,6 @@ module tb_reg_port;
   fpe_reg_port u_port (
     .clk_reg   (clk_reg),
     .rst_reg   (!reg_reset_n),
-    .rst_reg_next (!reg_reset_next_n),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
@@ -88,7 +82,6 @@ module tb_reg_port;
     .reg_rdata (reg_rdata),
     .clk       (clk_core),
     .rst       (!core_reset_n),
-    .rst_next  (!core_reset_next_n),
     .scan_en   (1'b0),
     .acc_valid (acc_valid),
     .acc_we    (acc_we),
@@ -487,7 +480,8 @@ module tb_reg_port;
       end
     join
     check(accesses == start_count + 1, $sformatf("pending request made %0d accesses", accesses - start_count));
-    check(access_cycle == first_free_cycle, $sformatf("access in core cycle %0d, reset ended in cycle %0d", access_cycle, first_free_cycle));
+    // The port takes the reset through one register, so the access follows the release by a cycle
+    check(access_cycle == first_free_cycle + 1, $sformatf("access in core cycle %0d, reset ended in cycle %0d", access_cycle, first_free_cycle));
     if (we)
       model_write(16'h0003, 555);
     else
