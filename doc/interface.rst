@@ -365,7 +365,7 @@ Requests that meet
    * - A register access due at the first ``clk_core`` edge after a core reset arrives
      - the access is performed at that edge, on the values from before the reset
    * - A register access while the core is in reset
-     - the access waits, and is performed in the first cycle after the reset ends, on the reset values
+     - the access waits, and is performed in the second ``clk_core`` cycle after the reset is released through the synchronizer, on the reset values
    * - A read whose acknowledge is already in the synchronizer when the core reset arrives
      - it completes with the data that were read
    * - A TUSER beat in the middle of a line or a frame
@@ -392,7 +392,8 @@ register port's request synchronizer and acknowledge flop are not reset by the
 core reset, so an acknowledge in flight completes once and a pending request is
 performed once, after the reset. An access due at the first ``clk_core`` edge
 after the reset arrives is still performed there, on the values from before
-the reset, and acknowledged. Later ones wait until the reset ends.
+the reset, and acknowledged. Later ones wait until the second cycle after the
+reset is released through the synchronizer.
 
 The port's registers that keep their state through a reset, and the enables of
 their clock gates, see each reset only through one register of their own
