@@ -367,6 +367,46 @@ proc clock_groups {} {
 
 # A clock cell moves one way only, so that no group swings back and forth
 set clock_moves [dict create]
+
+# A slower clock cell keeps the register clock pins that it drives within the
+# clock slew limit of 60 ps at TT, which the session, with SS and FF loaded,
+# cannot time. On run base-7 a leaf driver slowed from L to R gave 63 to 66 ps
+# at TT on its registers (81 to 83 ps at SS), and over every register clock
+# pin there the TT slew was at most 0.88 of the SS slew, so 68 ps at SS stays
+# under 60 at TT. A pin already over it may not get worse. Inputs of other
+# clock cells are not held to it.
+set eco_clock_slew_ss_ps 68.0
+
+proc clock_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || [regexp {^(BUF|INV|ICG|HB)} [[[$load getInst] getMaster] getName]]} continue
+      set slew [get_property [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc balance_move {inst move} {
+  if {$move eq "faster"} {
+    return [faster $inst]
+  }
+  set master [[$inst getMaster] getName]
+  set before [clock_slew $inst]
+  if {![slower $inst]} {
+    return 0
+  }
+  set after [clock_slew $inst]
+  if {$after > $::eco_clock_slew_ss_ps && $after > $before} {
+    undo $inst $master
+    note [format "  %s kept at %s: slower would give %.1f ps of clock slew at ss" [$inst getName] $master $after]
+    return 0
+  }
+  return 1
+}
 proc reverses {inst move} {
   return [expr {[dict exists $::clock_moves $inst] && [dict get $::clock_moves $inst] ne $move}]
 }
@@ -418,7 +458,7 @@ proc balance_clock {target} {
       if {$late == $early} continue
       set move [expr {$late ? "faster" : "slower"}]
       if {[reverses $driver $move]} continue
-      if {[$move $driver]} {
+      if {[balance_move $driver $move]} {
         dict set ::clock_moves $driver $move
         incr changed
         continue
@@ -433,7 +473,7 @@ proc balance_clock {target} {
           if {$early && [tcl::mathfunc::max {*}$list] >= $median($corner)} { set same_side 0 }
         }
       }
-      if {$same_side && ![reverses $up $move] && [$move $up]} {
+      if {$same_side && ![reverses $up $move] && [balance_move $up $move]} {
         dict set ::clock_moves $up $move
         incr changed
       }

@@ -57,6 +57,12 @@ set split_hold_margin_ps 10.0
 set hold_cell BUFx2_ASAP7_75t_R
 # One cell's delay at FF with a single load, for the chain length
 set hold_cell_ps 8.0
+# A delay cell costs a data endpoint about this much setup at SS, with its
+# wires: one took u_bit_packer.enc_data[8] from +15.1 to -16.2 ps (run
+# base-7). An endpoint whose hold is already met keeps its slack instead when
+# the cells would leave less than the timing ECO's 5 ps of setup.
+set hold_cell_ss_ps 32.0
+set split_setup_margin_ps 5.0
 # Site search around a load group's centre (um)
 set search_dx 4.0
 set search_dy 3.0
@@ -779,6 +785,28 @@ switch -- $step {
     }
     close $channel
     note "hold $corner: [llength $endpoints] endpoints under $split_hold_margin_ps ps (SI: $split_scan_hold_margin_ps ps)"
+
+    # Setup at SS of the endpoints that a delay cell could take under the
+    # margin, in func mode
+    if {$corner eq "ss"} {
+      set_case_analysis 0 [get_ports scan_en]
+      set room [expr {$split_setup_margin_ps + 3 * $hold_cell_ss_ps}]
+      set pins {}
+      foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                     -slack_max $room -sort_by_slack] {
+        lappend pins [[$end path] pin]
+      }
+      set channel [open $run_dir/7_split_setup_ss.txt w]
+      puts $channel "# endpoint, setup slack (ps) at ss in func mode, under $room ps"
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL"} {
+          puts $channel [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [get_property $pin slack_max]]
+        }
+      }
+      close $channel
+      note "setup ss: [llength $pins] endpoints under $room ps"
+    }
   }
   edit {
     read_db $run_dir/7_eco.odb
@@ -838,6 +866,16 @@ switch -- $step {
     set hold_master [[ord::get_db] findMaster $hold_cell]
     set hold_count 0
     set hold_index 0
+    set setup_ss [dict create]
+    if {[file exists $run_dir/7_split_setup_ss.txt]} {
+      set channel [open $run_dir/7_split_setup_ss.txt]
+      foreach line [split [read $channel] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lassign $line inst_name mterm setup
+        dict set setup_ss [list $inst_name $mterm] $setup
+      }
+      close $channel
+    }
     dict for {endpoint slack} [read_hold_endpoints] {
       lassign $endpoint inst_name mterm
       set pin $inst_name/$mterm
@@ -851,6 +889,14 @@ switch -- $step {
         error "split: hold endpoint $pin lies on a split net"
       }
       set cells [expr {max(1, int(ceil(([hold_margin_of $mterm] - $slack) / $hold_cell_ps)))}]
+      if {[dict exists $setup_ss $endpoint] && $slack >= 0} {
+        set setup [dict get $setup_ss $endpoint]
+        if {$setup - $cells * $hold_cell_ss_ps < $split_setup_margin_ps} {
+          note [format "hold: %s at %.1f ps keeps its slack, setup at ss %.1f ps has no room for %d delay cells" \
+                  $pin $slack $setup $cells]
+          continue
+        }
+      }
       lassign [$iterm getAvgXY] ok px py
       if {!$ok} {
         error "split: hold endpoint $pin has no shape"
