@@ -293,11 +293,35 @@ it.
      - see record
      - not read
      - r19_scan_hold.rst
+   * - base-7
+     - f584442
+     - sign-off (SIGNOFF FAIL: crossings, slack, clocks, rebuilt)
+     - 55,623
+     - -16.2
+     - -27.1
+     - +1.4
+     - 0
+     - 0
+     - 10,914
+     - r20_reset_reach.rst
+   * - base-8
+     - 4fbd4cf
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - r20_reset_reach.rst
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1771487, whose RTL every run from base-2 on uses.
+The RTL was frozen at commit 1771487, whose RTL every run from base-2 to
+base-6 uses. Base-7 uses the register-port change of f584442 and base-8 that
+of 452435f (r20).
 With the tree of commit 81f5660's script on the base-2 placement, its
 netlist passes the sign-off command's
 ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings`` and ``gatesim``,
@@ -319,6 +343,10 @@ build folder with the placement's hold buffers taken off the SRAM inputs,
 routed, and signed off (SIGNOFF PASS); its layout is the signed-off one. ``base_place.png`` is the placed layout of base-2, drawn by
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
+
+``base7_units.png`` is the final layout of base-7 with its placed cells
+coloured by unit and the SRAMs outlined and named, drawn by
+``flow/unit_image.py`` (``make unit-image``).
 
 ``base4_route.png`` is the routed layout of base-4 and ``base_route.png``
 that of base-3 route, both drawn by ``flow/route_image.py`` (M3 to M7).

@@ -121,3 +121,155 @@ Run base-7
 A fresh clone of f584442 with an empty build folder and the lock beside it
 ran ``make signoff SIGNOFF_FLAGS=--record`` from 20:15. The flow is that of
 run base-6 (612fcdb); synthesis and everything after it changed with the RTL.
+Stage by stage (times on this machine, 12 routing threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures
+   * - synthesis to placement
+     - 20:25
+     - 55,623 cells at synthesis
+   * - clock tree (tree, then chains by leaf and repair)
+     - about 20:50
+     - setup -9.9 ps (TNS -24.6), hold +5.0 ps; 149 hold buffers on scan-in links
+   * - global route with repair
+     - 21:03
+     - no overflow, usage 18.99% (M2 36.2%, M3 28.5%, M4 33.4%); 19 buffers on
+       12 slew nets, setup repair from -57.5 to -0.3 ps (TNS -0.4), hold +3.5 ps
+   * - detailed route
+     - 22:56 (1 h 52 min)
+     - 12,757 markers after the first iteration, then 1,862, 1,147, 81, 13
+       and 0; 549,518 um of wire; peak 36.0 GB
+   * - timing ECO
+     - about 23:05
+     - routed and extracted: setup +4.5 ps, hold -3.8 ps; clock balance to
+       39.7 ps at SS and 29.2 ps at FF (929 clock cells); then setup +5.0 ps
+       at SS, hold -3.0 ps at FF
+   * - split
+     - about 23:25
+     - one net (100 loads) split by 4 buffers, 15 delay cells, 35 nets routed
+       again; the route rounds left 5, 1, 1 and 0 markers against other nets;
+       after the split setup -16.2 ps at SS, hold +3.0 ps at FF
+   * - finish, GDS, views, base sign-off
+     - about 23:52
+     - see below
+
+Sign-off of the base (``signoff run --record``):
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6 items passed
+           fail reset/rst_core_n: rst_core_n to u_rst_core_sync.stage1: stage 1 of 2 (u_rst_core_sync.stage1) must feed one flip-flop of its own clock and nothing else, and feeds u_reg_port.rst_core_stage1, u_rst_core_sync.stage2, ...
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/SS: -0.01624 ns (at least 0), u_rate_controller.pack_position[29]/QN to u_bit_packer.enc_data[8]/D; 2 of 28007 endpoints miss, by 0.02706 ns in all
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 66.21 ps (at most 60), u_reg_file.row_4_write[4]/CLK; 7 of 12988 pins over
+   FAIL  rebuilt      0 of 4 items passed
+   SIGNOFF FAIL fpe_encoder (not signed off): 25 passed; failed: crossings, slack, clocks, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+and the own clock report:
+
+.. code-block:: text
+
+   insertion clk_core ss: mean 407.2 ps, from 387.0 to 426.6 ps over 12865 registers
+   FAIL skew clk_core ss: 39.7 ps (limit 30 ps)
+   PASS skew clk_core ff: 29.2 ps (limit 30 ps)
+
+``rebuilt`` fails because the committed views are release 1.0's. The other
+three are causes of their own:
+
+- Crossings: the register port tapped the reset synchronizers' first stages.
+  Fixed in 452435f (registers loaded from the synchronized resets); sign-off's
+  ``crossings`` on that RTL's placed netlist passes, 6 of 6 (a trial with
+  the placed database in place of the final one).
+- Setup: the split stage's delay cells for the flow's own 10 ps hold margin
+  on ``enc_data[8]`` and ``[15]``, whose hold was met, took 31 ps of setup.
+  Fixed in 4fbd4cf (see its message); rerun of the split's find, hold and
+  edit steps on this run's database keeps both.
+- Clock slew: the clock balance slowed ``clkbuf_leaf_25_clk_core_regs`` from
+  L to R. Fixed in 4fbd4cf; a rerun of the balance refuses that move and ends
+  at the same spread.
+- Skew at SS: not fixed. The balance ends at 39.7 ps at SS with FF at 29.2
+  ps. Release 1.0's base (r18) ended at 24.9 ps and 29.3 ps. Which groups
+  bound the SS spread, and why the flavour swaps cannot close it, is the next
+  work.
+
+The layout figures of base-7, against release 1.0's base (r18; hold and
+delay cells from ``make hold-survey`` at FF, the rest from the sign-off
+reports; power and IR drop count each SRAM at 3 mW here and 6 mW in r18,
+and rest on the SRAMs' typical-only model, so they are estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0 (r18)
+     - base-7
+   * - hold and delay cells ahead of SI pins only
+     - 7,249 (739.7 um2)
+     - 198 (19.9 um2)
+   * - ahead of data pins only
+     - 603 (52.3 um2)
+     - 414 (42.2 um2)
+   * - ahead of both
+     - 153 (15.6 um2)
+     - 0
+   * - all
+     - 8,005 (807.6 um2)
+     - 612 (62.0 um2)
+   * - placed cells
+     - 73,764
+     - 66,773
+   * - ``cell_area_um2``
+     - 11,678.4
+     - 10,913.8
+   * - utilization
+     - 51.33%
+     - 49.82%
+   * - power at SS on the workload (SRAMs)
+     - 81.1 mW (60.0)
+     - 51.6 mW (30.0)
+   * - leakage
+     - 1.9 mW
+     - 2.0 mW
+   * - setup at SS / hold at FF (func)
+     - +2.8 / +9.8 ps
+     - -16.2 / +1.4 ps
+   * - hold at SS
+     - +7.2 ps
+     - +8.6 ps
+   * - ``clk_core`` skew SS / FF (own check)
+     - 24.9 / 29.3 ps
+     - 39.7 / 29.2 ps
+   * - clock slew at TT
+     - 59.1 ps
+     - 66.2 ps
+   * - global-route overflow
+     - 0
+     - 0
+   * - detailed-route markers after the first iteration, wall time
+     - 18,607, 2 h 20 min
+     - 12,757, 1 h 52 min
+   * - static IR drop, worst rail
+     - 0.56%
+     - 0.55% (3.49 mV)
+
+Power on the workload at SS is 51.63 mW, of which the ten SRAMs take 29.997
+mW (3.000 mW each, summed from the sign-off's ``power/instances.tsv``), the
+clock network 10.98 mW and leakage 2.04 mW. This is the first sign-off under
+the locked limits that count each SRAM once.
+
+ECO 1 and ECO 2 ran on base-7's final database as the scripts stand, and
+each ``frozen`` check passed (ECO 1: 36 cells added, 0 moved, 64 nets
+rerouted). Both sign-offs failed on the same four checks as the base, which
+they inherit, and ECO 1's own clock report read 39.6 ps of skew at SS.
+Nothing of base-7 is released, and its views are not committed.
+
+Run base-8
+----------
+
+A fresh clone of 4fbd4cf (the RTL of 452435f and both flow fixes) with an
+empty build folder started ``make signoff SIGNOFF_FLAGS=--record`` at 00:19.

@@ -8,7 +8,7 @@ pixels into 2,048-pixel packed lines and compresses each packed line into a
 bit budget for the link layer. It is built in ASAP7 at 1.06 GHz as one flat
 hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 
-![Routed layout, run base-4](runs/base4_route.png)
+![Final layout of run base-7, placed cells by unit](runs/base7_units.png)
 
 Release 1.0 holds three revisions of the block, the frozen base and the two
 functional ECOs on its routed database, and each is **signed off**: one
@@ -26,17 +26,27 @@ Figures that rest on the SRAMs' typical-only timing view, power and IR drop
 are estimates, and the sign-off command's DRC judges a sample of the die's
 windows (below).
 
+Release 1.0 carries a reset hazard in the register port: a reset that
+arrives inside the capture window of an access edge can acknowledge a read
+with the previous read's data, or repeat the previous access. The RTL is
+mended at 452435f, in all three revisions (the ECO patches apply to the
+mended files as they stand), and `make reset-reach` checks it (below). The mended design has not
+been signed off yet: its first layout, run base-7 of the first form of the
+fix, failed sign-off on four checks whose causes are now fixed or listed
+(`runs/r20_reset_reach.rst`), so release 1.0 remains the signed-off release.
+
 ![New cells of ECO 1 (red) and ECO 2 (blue), release run r18](runs/eco_cells.png)
 
 ## Revisions and freeze
 
-The base revision is frozen: RTL of 1771487, scripts and constraints of
-86cbcc1 (the sign-off configuration and the own checks have changed since;
-no stage of the base's layout has). A fresh clone of 86cbcc1 running `make
-signoff` rebuilt it with every sign-off figure equal to base-4's
-(`runs/r15_base_closure.rst`), and its final database, as make builds it,
-is the start of ECO 1. From here the base's RTL, constraints and scripts
-change only with a reason from a report, a review finding or a failing test.
+Release 1.0's base revision was frozen at the RTL of 1771487 and the
+scripts and constraints of 86cbcc1, and its final database, as make builds
+it, was the start of ECO 1. Since then the RTL has changed once, for the
+register port's reset hazard (f584442, then 452435f after run base-7's
+crossings check), and the flow for the scan-path hold cells (r19) and for
+run base-7's setup and clock slew misses (4fbd4cf). The base's RTL,
+constraints and scripts change only with a reason from a report, a review
+finding or a failing test.
 
 | Revision | Change | ID | Start | Record |
 |---|---|---|---|---|
@@ -67,9 +77,9 @@ changed after 686aedc.
 
 ## Release 1.1 (in progress)
 
-Release 1.1 is to sign off the three revisions again with the scan-path hold
-cells removed at their cause; release 1.0 above stays the signed-off release
-until it does. On release 1.0's final base, 8,005 hold and delay cells
+Release 1.1 is to sign off the three revisions again with the register
+port's reset hazard mended and the scan-path hold cells removed at their
+cause; release 1.0 above stays the signed-off release until it does. On release 1.0's final base, 8,005 hold and delay cells
 (807.6 um2, 10.9% of the placed cells) stand in the base, 7,249 of them
 ahead of scan inputs only: the chains were stitched by location before the
 tree, so 77% of their links join flops on different clock leaf nets, where
@@ -79,19 +89,28 @@ flow now orders each chain by clock leaf once the tree is built, repairs
 scan-in links to 5 ps (3 ps after routing) and data paths to 15 ps (10 ps),
 as the specification's Hold margins section derives, takes the placement's
 ideal-clock hold buffers out before the tree-stage repair, and repairs slew
-at global route with `scan_en` free and 10% margins. On run base-6 (commit
-612fcdb) the tree stage ends with 576 hold and delay cells and global route
-with 657 (67.1 um2), with no overflow, setup -0.9 ps and hold +5.0 ps; the
-aim is at most 1,000. Detailed routing, the timing ECO, the split stage,
-the ECOs and sign-off of the new base have not been reached on this flow
-yet (run base-5 reached the split stage, whose route rounds did not
-converge; base-6 changes the global-route repair for that). The RTL is
-unchanged (1771487).
+at global route with `scan_en` free and 10% margins. Run base-7 (commit
+f584442, the first form of the reset fix) took this flow through detailed
+routing (1 h 52 min, 12,757 markers after the first iteration), the split
+stage (whose route rounds converged in four) and sign-off, with the ECOs on
+its final database. Its base holds 612 hold and delay cells (62.0 um2; 198
+ahead of scan inputs, 414 ahead of data pins), 66,773 placed cells and
+10,913.8 um2 of cells, against release 1.0's 8,005 cells (807.6 um2), 73,764
+and 11,678.4. It failed sign-off on crossings (the fix tapped the reset
+synchronizers' first stages), setup at SS (-16.2 ps, from the split stage's
+delay cells), clock slew at TT (66.2 ps, from the clock balance) and the
+committed views; its own clock report read 39.7 ps of `clk_core` skew at SS
+(29.2 ps at FF). The first three are fixed (452435f, 4fbd4cf), and the SS skew
+is open. Run base-8 of 4fbd4cf had reached only the first stages when this
+landed.
 
 The locked limits changed after release 1.0: they no longer add `macro_mw`
 to the SRAM model's own 3.0 mW, so power and IR drop now count each SRAM at
-3 mW, as the requirements do. The power and IR figures of release 1.0 in
-the table below were made under the old count (6 mW a SRAM).
+3 mW, as the requirements do. On run base-7's sign-off, the first under them,
+the workload takes 51.6 mW at SS, 30.0 mW of it in the ten SRAMs (3.0 mW
+each, an estimate from their typical-only model), and IR drop is 0.55%. The
+power and IR figures of release 1.0 in the table below were made under the
+old count (6 mW a SRAM).
 
 ## Targets
 
@@ -193,8 +212,9 @@ generated file.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1771487: `rtl/` has not changed since, and every
-later run uses it. Its netlist (55,675 cells at synthesis, 55,665 as the
+The RTL was frozen at commit 1771487, and every run from base-2 to base-6
+uses it. It has changed since only for the register port's reset hazard
+(f584442, 452435f; `runs/r20_reset_reach.rst`). Its netlist (55,675 cells at synthesis, 55,665 as the
 sign-off command counts them) passes the sign-off checks `size`, `structure`,
 `equiv`, `rtl`, `crossings` and `gatesim` on the base-2 placement with the
 clock tree of commit 81f5660's script (sign-off configuration of 94983b6) and
@@ -298,8 +318,8 @@ in its commit message.
   it has been routed through the split stage and signed off yet, so release
   1.0 still ships the 8,005.
 - Detailed routing took 1 h 56 min at 12 threads with a peak of 35.5 GB on
-  run base-4 (3 h 25 min to 5 h at 8 threads on base-3), so only one can run
-  at a time here. Its first iteration leaves about 18,600 markers (base-4:
+  run base-4 (3 h 25 min to 5 h at 8 threads on base-3), and 1 h 52 min with
+  36.0 GB on run base-7, so only one can run at a time here. Its first iteration leaves about 18,600 markers (base-4:
   18,607, of them 6,422 `Recheck`, 5,730 `eolKeepOut`, 4,632 of those on
   M2, 2,832 metal spacing, 2,059 shorts, 876 end-of-line and 688 cut
   spacing), and the later iterations take them to 2,347, 1,181, 60, 12, 9, 9
@@ -332,9 +352,20 @@ in its commit message.
   check (`runs/r15_base_closure.rst`).
 - Release 1.0's power and IR figures count each SRAM at 6 mW (the model's
   3 mW and another 3 mW that the limits then added). The locked limits now
-  count 3 mW, as the requirements do; no full sign-off under them has been
-  run yet, so `signoff/pending` keeps the item until one shows the SRAMs'
-  share.
+  count 3 mW, as the requirements do, and run base-7's sign-off shows the
+  SRAMs at 30.0 of 51.6 mW; release 1.0's table keeps its old figures.
+- `clk_core` skew at SS on the flow of r19 and r20: run base-7 ended at 39.7
+  ps at SS against the 30 ps limit (29.2 ps at FF), where release 1.0's base
+  ended at 24.9 ps. The timing ECO's clock balance, which swaps threshold
+  flavours only, stops there; which groups bound the SS spread and why was
+  not found yet. Until it is, no layout of the mended RTL can be signed off.
+- The reset-reach check (`make reset-reach`) is structural: it finds
+  registers that keep their state through a reset and see that reset
+  through logic alone, on a generic netlist of the RTL. It does not model
+  the capture window, and takes a register that samples the reset as one
+  value at each edge once it has resolved. Registers of the datapath whose
+  clock gates open during reset (for example `port_free | rst`) are loaded
+  at every edge of the reset and are not counted.
 - The block has one level, so flat timing across a hierarchy has nothing to
   judge.
 - The RTL's latency assertion takes a block's last read address to be five
