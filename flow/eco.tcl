@@ -339,8 +339,11 @@ proc write_swaps {file} {
 # Each register's clock arrival, grouped by the cell that drives its clock
 # pin. A group later than the median by more than the band at either corner
 # gets a faster driver, an earlier one a slower driver; where the driver has
-# no flavour left that way, the cell that drives it is swapped, if every
-# register below that cell lies on the same side of the median. Once no
+# no flavour left that way, the nearest cell above it that can move is
+# swapped, as long as no register below that cell lies beyond the band on
+# the other side of the median. On run base-7 the latest groups at SS were line-packer queue
+# branches whose buffers were SL already, behind an R clock gate and two L
+# delay buffers, which a one-level search never reached. Once no
 # group can move and the spread is still over the target, the groups earlier
 # than the latest arrival less the target are slowed down instead. On run
 # base-4 the latest leaf driver was SL already and its parent fed groups on
@@ -432,13 +435,16 @@ proc balance_clock {target} {
     if {$spread <= $target} break
     set above [dict create]
     dict for {driver corners} $groups {
-      set input [clock_input $driver]
-      if {$input eq ""} continue
-      set up [driver_inst $input]
-      if {$up ne ""} {
-        dict lappend above $up $corners
+      set cell $driver
+      for {set level 0} {$level < 12} {incr level} {
+        set input [clock_input $cell]
+        if {$input eq ""} break
+        set cell [driver_inst $input]
+        if {$cell eq ""} break
+        dict lappend above $cell $corners
       }
     }
+    set moved [dict create]
     set changed 0
     dict for {driver corners} $groups {
       set late 0
@@ -463,19 +469,28 @@ proc balance_clock {target} {
         incr changed
         continue
       }
-      set up [driver_inst [clock_input $driver]]
-      if {$up eq "" || ![dict exists $above $up]} continue
-      set same_side 1
-      foreach below [dict get $above $up] {
-        foreach corner {ss ff} {
-          set list [dict get $below $corner]
-          if {$late && [tcl::mathfunc::min {*}$list] <= $median($corner)} { set same_side 0 }
-          if {$early && [tcl::mathfunc::max {*}$list] >= $median($corner)} { set same_side 0 }
+      set cell $driver
+      for {set level 0} {$level < 12} {incr level} {
+        set input [clock_input $cell]
+        if {$input eq ""} break
+        set cell [driver_inst $input]
+        if {$cell eq "" || ![dict exists $above $cell]} break
+        set same_side 1
+        foreach below [dict get $above $cell] {
+          foreach corner {ss ff} {
+            set list [dict get $below $corner]
+            if {$late && [tcl::mathfunc::min {*}$list] < $median($corner) - $band} { set same_side 0 }
+            if {$early && [tcl::mathfunc::max {*}$list] > $median($corner) + $band} { set same_side 0 }
+          }
         }
-      }
-      if {$same_side && ![reverses $up $move] && [balance_move $up $move]} {
-        dict set ::clock_moves $up $move
-        incr changed
+        if {!$same_side} break
+        if {[dict exists $moved $cell]} break
+        if {![reverses $cell $move] && [balance_move $cell $move]} {
+          dict set ::clock_moves $cell $move
+          dict set moved $cell 1
+          incr changed
+          break
+        }
       }
     }
     incr count $changed
