@@ -192,10 +192,23 @@ three are causes of their own:
 - Clock slew: the clock balance slowed ``clkbuf_leaf_25_clk_core_regs`` from
   L to R. Fixed in 4fbd4cf; a rerun of the balance refuses that move and ends
   at the same spread.
-- Skew at SS: not fixed. The balance ends at 39.7 ps at SS with FF at 29.2
-  ps. Release 1.0's base (r18) ended at 24.9 ps and 29.3 ps. Which groups
-  bound the SS spread, and why the flavour swaps cannot close it, is the next
-  work.
+- Skew at SS: not closed. The balance ends at 39.7 ps at SS with FF at 29.2
+  ps; release 1.0's base (r18) ended at 24.9 ps and 29.3 ps. Grouped by
+  the cell that drives each register's clock pin on the final database, the
+  latest groups at SS (425.9 to 426.6 ps, 250 ps at FF) are line-packer
+  queue branches, ``clkbuf_1_0__f_u_line_packer.g_queue[5].entry_clk`` and
+  the like, whose buffers are SL already; above them sit an R clock gate and
+  two L delay buffers, which the balance, searching one level up, never
+  reached. The earliest at SS (387.0 ps) are ``clkbuf_leaf_7`` to ``9`` of
+  the register tree, SL already and behind a long-wire repeater, which sit
+  at 242 to 244 ps at FF, above the FF median: they are early at SS only.
+  Commit c8b1c1e lets the balance walk up to the nearest cell that can move.
+  Its balance step, rerun on this run's routed database, ends at 33.0 ps at
+  SS (386.9 to 419.9 ps) and 29.2 ps at FF; with a strict same-side rule
+  for the walk it ended at 36.6 ps. Branches whose delay is mostly wire
+  scale less from FF to SS than gated branches whose delay is mostly cells,
+  so flavour swaps alone do not bring both corners under 30 ps here. The
+  next step is at the tree stage, not in the ECO.
 
 The layout figures of base-7, against release 1.0's base (r18; hold and
 delay cells from ``make hold-survey`` at FF, the rest from the sign-off

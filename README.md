@@ -101,7 +101,7 @@ synchronizers' first stages), setup at SS (-16.2 ps, from the split stage's
 delay cells), clock slew at TT (66.2 ps, from the clock balance) and the
 committed views; its own clock report read 39.7 ps of `clk_core` skew at SS
 (29.2 ps at FF). The first three are fixed (452435f, 4fbd4cf), and the SS skew
-is open. Run base-8 of 4fbd4cf had reached only the first stages when this
+is open (33.0 ps with the balance of c8b1c1e on base-7's routed database). Run base-8 of 4fbd4cf had reached only the first stages when this
 landed.
 
 The locked limits changed after release 1.0: they no longer add `macro_mw`
@@ -356,9 +356,13 @@ in its commit message.
   SRAMs at 30.0 of 51.6 mW; release 1.0's table keeps its old figures.
 - `clk_core` skew at SS on the flow of r19 and r20: run base-7 ended at 39.7
   ps at SS against the 30 ps limit (29.2 ps at FF), where release 1.0's base
-  ended at 24.9 ps. The timing ECO's clock balance, which swaps threshold
-  flavours only, stops there; which groups bound the SS spread and why was
-  not found yet. Until it is, no layout of the mended RTL can be signed off.
+  ended at 24.9 ps. The latest groups at SS are gated line-packer queue
+  branches, the earliest register-tree leaves behind a long-wire repeater
+  that are early at SS only. The timing ECO's clock balance swaps threshold
+  flavours only; with the walk up the tree of c8b1c1e, rerun on base-7's
+  routed database, it reaches 33.0 ps at SS and 29.2 ps at FF
+  (`runs/r20_reset_reach.rst`). Until the tree stage closes the rest, no
+  layout of the mended RTL can be signed off.
 - The reset-reach check (`make reset-reach`) is structural: it finds
   registers that keep their state through a reset and see that reset
   through logic alone, on a generic netlist of the RTL. It does not model
