@@ -14,8 +14,8 @@ Release 1.0 holds three revisions of the block, the frozen base and the two
 functional ECOs on its routed database, and each is **signed off**: one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
 commit built all three and ended SIGNOFF PASS for each, with every own check
-of each final layout passing (release section below). The RTL is frozen,
-and the flow takes it through a clock tree that clocks every SRAM ahead of
+of each final layout passing (release section below). Its flow takes the
+RTL through a clock tree that clocks every SRAM ahead of
 its registers, detailed routing (0 router markers), an ECO stage of
 threshold-flavour swaps on the routed database, a split stage that shares
 the one net left over its slew limit among new buffers, puts a delay cell
