@@ -306,14 +306,14 @@ it.
      - r20_reset_reach.rst
    * - base-8
      - 4fbd4cf
+     - detailed route (stopped)
      - see record
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
+     - -0.6 at global route
+     - -1.3 at global route
+     - -39.0 at global route
+     - 0
+     - not run
+     - not read
      - r20_reset_reach.rst
 
 RTL freeze

@@ -285,4 +285,23 @@ Run base-8
 ----------
 
 A fresh clone of 4fbd4cf (the RTL of 452435f and both flow fixes) with an
-empty build folder started ``make signoff SIGNOFF_FLAGS=--record`` at 00:19.
+empty build folder started ``make signoff SIGNOFF_FLAGS=--record`` at 00:19,
+and was stopped at 01:09 in detailed routing, since hold at global route
+could not be judged good enough to route.
+
+.. code-block:: text
+
+   after the tree         setup ss: wns      0.4 ps, tns        0.0 ps   hold ff: wns    -0.3 ps, tns     -0.3 ps
+   global route           setup ss: wns    -79.8 ps, tns    -9763.8 ps   hold ff: wns   -39.7 ps, tns   -837.2 ps
+   global route, repaired setup ss: wns     -0.6 ps, tns       -1.3 ps   hold ff: wns   -39.0 ps, tns   -165.2 ps
+
+Global route had no overflow (usage 19.83%). Its hold repair resized 49
+cells and inserted no buffer, and left ``u_bit_packer.enc_data[60]/D`` at
+-39.7 ps. With placement estimates the path reads -23.3 ps at FF: it runs from
+the ``enc_ready`` port, whose input delay the SDC takes from the mean port
+register arrival (243.4 ps here), to a port register whose clock arrives at
+315.1 ps, 103.4 ps of it in ``clkbuf_leaf_5_clk_core_regs`` (32 loads); the
+same path has +5.9 ps of setup at SS, so a hold buffer does not fit. On
+base-7 the port registers stayed within 20.3 ps of the mean at SS. Why this
+leaf came out so slow on base-8, whose RTL differs from base-7's only in the
+register port, was not found before the session ended.

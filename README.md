@@ -101,8 +101,10 @@ synchronizers' first stages), setup at SS (-16.2 ps, from the split stage's
 delay cells), clock slew at TT (66.2 ps, from the clock balance) and the
 committed views; its own clock report read 39.7 ps of `clk_core` skew at SS
 (29.2 ps at FF). The first three are fixed (452435f, 4fbd4cf), and the SS skew
-is open (33.0 ps with the balance of c8b1c1e on base-7's routed database). Run base-8 of 4fbd4cf had reached only the first stages when this
-landed.
+is open (33.0 ps with the balance of c8b1c1e on base-7's routed database). Run base-8 of 4fbd4cf (the RTL of 452435f) reached global route with
+setup -0.6 ps but hold -39.0 ps at FF on a port register
+(`u_bit_packer.enc_data[60]`, from `enc_ready`) whose clock leaf came out
+103 ps slow, and was stopped; the cause is not found yet.
 
 The locked limits changed after release 1.0: they no longer add `macro_mw`
 to the SRAM model's own 3.0 mW, so power and IR drop now count each SRAM at
