@@ -25,10 +25,15 @@ define require
 	@test -f $(1) || { echo "$(1) is missing: run make $(2) FLOW_RUN=$(FLOW_RUN) first"; exit 1; }
 endef
 
-# The tree, then its timing repair in a session of its own
+# The tree, then its timing repair in a session of its own. Sinks of a tree
+# net farther than TREE_NET_REACH um from its driver get a repeater (see
+# flow/cts.tcl): on run base-8's placement, 45 um gave 8 repeaters and
+# repaired hold at global route (+5.2 ps), though the register arrivals
+# still spread over 57 ps at FF there; 30 um gave 29 and left -30.6 ps.
+export TREE_NET_REACH = 45
 $(FLOW_DIR)/6_tree.odb: FORCE
 	$(call require,$(FLOW_DIR)/5_place.odb,place)
-	@$(STAGE) $(FLOW_DIR)/6_tree.hash $@ \
+	@STAGE_KEY="reach $(TREE_NET_REACH)" $(STAGE) $(FLOW_DIR)/6_tree.hash $@ \
 	  $(FLOW_DIR)/5_place.odb flow/cts.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl -- \
 	  sh -c '$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/6_tree.log 2>&1 || { tail -20 $(FLOW_DIR)/6_tree.log; exit 1; }'
 

@@ -158,6 +158,81 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -repair_clock_nets -dont_use_dummy_load
 report_cts -out_file $reports/cts_builder.txt
 
+# Long tree nets
+# The builder ends its H-tree once a region holds 15 sinks or fewer and
+# drives them from one buffer as a star. On run base-8 a second-level buffer
+# of the free registers' tree drove 11 leaf buffers over 114 by 40 um; on
+# global-route parasitics, which follow the detours around the crowded band
+# under the SRAMs, its far leaves (the encoded-output port registers at the
+# east edge) came 45 ps later than on the placement estimate, the register
+# arrivals spread over 61 ps at FF against 25 after the tree, and the port
+# registers' hold missed by 39 ps. Wire delay also scales less than cell
+# delay from FF to SS, which left such branches early at SS on run base-7.
+# Each tree net (a buffer driving clock buffers or gates only) gets a
+# repeater for every cluster of two or more sinks that lie farther than
+# tree_net_reach from its driver, at the cluster's centre, so that the long
+# wire carries one pin's load. The leaf balance below levels the extra stage.
+set tree_net_reach $::env(TREE_NET_REACH)
+set repeater_count 0
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  set tree_net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [$iterm getInst]
+    set master [$master getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|ICG)} [$master getName]]} {
+      set tree_net 0
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {$tree_net && [llength $sinks] >= 2} {
+    lappend split_nets [list $net $driver $sinks]
+  }
+}
+foreach entry $split_nets {
+  lassign $entry net driver sinks
+  lassign [pin_location $driver] driver_x driver_y
+  set far {}
+  foreach iterm $sinks {
+    lassign [pin_location $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $tree_net_reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {[llength $far] < 2} continue
+  foreach cluster [sink_clusters $far 8 $tree_net_reach] {
+    if {[llength $cluster] < 2} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $cluster {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set name clkbuf_reach_$repeater_count
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    $repeater setLocation [dbu [expr {$sum_x / [llength $cluster]}]] [dbu [expr {$sum_y / [llength $cluster]}]]
+    $repeater setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block clknet_reach_$repeater_count]
+    $far_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far_net
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    incr repeater_count
+  }
+}
+detailed_placement
+puts "cts: $repeater_count repeaters on [llength $split_nets] tree nets, for sinks beyond $tree_net_reach um"
+
 # Clock arrival at a pin: {corner picoseconds} for its rising edge
 proc rise_arrival {pin clock} {
   sta::worst_slack_cmd max
