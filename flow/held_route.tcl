@@ -93,31 +93,39 @@ proc changed_patches {patches changed} {
   return $count
 }
 
-# Boxes of other nets' wires on the clear layers near a window, from the
-# nets of the cells in and around it
+# Boxes of other nets' wires on the clear layers near a window: {layer x0 y0
+# x1 y1 net}. Every net's wires count, with the router's patches, as in the
+# route rounds' check of new cells: on run base-9's ECO 1 database, ECO 2's
+# flop u_reg_file.guard_set was placed under an M2 wire of a net with no pin
+# within 6 um of it, which the nets of nearby cells alone left out, and the
+# route round stopped on the clash. The boxes are gathered once a session,
+# before any new cell has a wire.
 proc window_wire_boxes {window} {
-  lassign $window wx0 wy0 wx1 wy1
-  set margin [dbu 6.0]
-  set nets [dict create]
-  foreach inst [$::block getInsts] {
-    set box [$inst getBBox]
-    if {[$box xMax] < $wx0 - $margin || [$box xMin] > $wx1 + $margin ||
-        [$box yMax] < $wy0 - $margin || [$box yMin] > $wy1 + $margin} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set nets [$net getName] $net
+  if {![info exists ::clear_wire_boxes]} {
+    set ::clear_wire_boxes {}
+    set def $::run_dir/clear_wires.def
+    write_def $def
+    set patches [def_patches $def]
+    file delete $def
+    foreach net [$::block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set shapes [wire_shapes $wire]
+      if {[dict exists $patches [$net getName]]} {
+        lappend shapes {*}[dict get $patches [$net getName]]
+      }
+      foreach box [boxes_of $shapes] {
+        if {[lsearch -exact $::clear_layers [lindex $box 0]] < 0} continue
+        lappend ::clear_wire_boxes [concat $box [list [$net getName]]]
+      }
     }
   }
+  lassign $window wx0 wy0 wx1 wy1
   set boxes {}
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach box [boxes_of [wire_shapes $wire]] {
-      if {[lsearch -exact $::clear_layers [lindex $box 0]] < 0} continue
-      if {[overlaps [list - $wx0 $wy0 $wx1 $wy1] $box]} {
-        lappend boxes [concat $box [list $name]]
-      }
+  foreach box $::clear_wire_boxes {
+    if {[overlaps [list - $wx0 $wy0 $wx1 $wy1] $box]} {
+      lappend boxes $box
     }
   }
   return $boxes

@@ -315,13 +315,35 @@ it.
      - not run
      - not read
      - r20_reset_reach.rst
+   * - r21 trials (4)
+     - a3df27a and three not committed
+     - global route, from base-8's placement
+     - see record
+     - -1.2 to -1.9 after repair, where it ran
+     - see record
+     - +5.2 (kept) to -30.6
+     - 0, or not converged
+     - not run
+     - not read
+     - r21_tree_reach.rst
+   * - base-9
+     - a3df27a
+     - sign-off (SIGNOFF FAIL: clocks, rebuilt)
+     - 55,784
+     - +0.04
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 10,974
+     - r21_tree_reach.rst
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 1771487, whose RTL every run from base-2 to
-base-6 uses. Base-7 uses the register-port change of f584442 and base-8 that
-of 452435f (r20).
+base-6 uses. Base-7 uses the register-port change of f584442, and base-8
+and base-9 that of 452435f (r20, r21).
 With the tree of commit 81f5660's script on the base-2 placement, its
 netlist passes the sign-off command's
 ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings`` and ``gatesim``,
@@ -344,9 +366,9 @@ routed, and signed off (SIGNOFF PASS); its layout is the signed-off one. ``base_
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
 
-``base7_units.png`` is the final layout of base-7 with its placed cells
-coloured by unit and the SRAMs outlined and named, drawn by
-``flow/unit_image.py`` (``make unit-image``).
+``base7_units.png`` and ``base9_units.png`` are the final layouts of base-7
+and base-9 with their placed cells coloured by unit and the SRAMs outlined
+and named, drawn by ``flow/unit_image.py`` (``make unit-image``).
 
 ``base4_route.png`` is the routed layout of base-4 and ``base_route.png``
 that of base-3 route, both drawn by ``flow/route_image.py`` (M3 to M7).

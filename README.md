@@ -8,7 +8,7 @@ pixels into 2,048-pixel packed lines and compresses each packed line into a
 bit budget for the link layer. It is built in ASAP7 at 1.06 GHz as one flat
 hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 
-![Final layout of run base-7, placed cells by unit](runs/base7_units.png)
+![Final layout of run base-9 (not signed off), placed cells by unit](runs/base9_units.png)
 
 Release 1.0 holds three revisions of the block, the frozen base and the two
 functional ECOs on its routed database, and each is **signed off**: one
@@ -31,9 +31,12 @@ arrives inside the capture window of an access edge can acknowledge a read
 with the previous read's data, or repeat the previous access. The RTL is
 mended at 452435f, in all three revisions (the ECO patches apply to the
 mended files as they stand), and `make reset-reach` checks it (below). The mended design has not
-been signed off yet: its first layout, run base-7 of the first form of the
-fix, failed sign-off on four checks whose causes are now fixed or listed
-(`runs/r20_reset_reach.rst`), so release 1.0 remains the signed-off release.
+been signed off yet. Its latest layout, run base-9 of a3df27a, passed every
+sign-off check of the base but two: clock slew at TT (64.4 ps against 60 at
+four register clock pins of one leaf) and `rebuilt` (the committed views
+are release 1.0's); its own clock report read 32.0 ps of `clk_core` skew at
+FF against 30 (`runs/r21_tree_reach.rst`). Release 1.0 remains the
+signed-off release.
 
 ![New cells of ECO 1 (red) and ECO 2 (blue), release run r18](runs/eco_cells.png)
 
@@ -104,7 +107,28 @@ committed views; its own clock report read 39.7 ps of `clk_core` skew at SS
 is open (33.0 ps with the balance of c8b1c1e on base-7's routed database). Run base-8 of 4fbd4cf (the RTL of 452435f) reached global route with
 setup -0.6 ps but hold -39.0 ps at FF on a port register
 (`u_bit_packer.enc_data[60]`, from `enc_ready`) whose clock leaf came out
-103 ps slow, and was stopped; the cause is not found yet.
+103 ps slow, and was stopped. The cause (`runs/r21_tree_reach.rst`): the
+free registers' tree, which clocks the port registers, drives its leaves
+from long star nets whose global routes detour along the crowded band under
+the SRAMs, and its east-edge leaves came 45 ps later on global-route
+parasitics than on the placement estimate. Of four attempts judged at global
+route on base-8's placement, a repeater for each far cluster of a long tree
+net's sinks (a3df27a, 45 um reach) repaired hold there; a 30 um reach, a
+clock balance by flavour swaps on global-route parasitics, and clock layers
+M5 to M7 or M6 to M7 did not.
+
+Run base-9 took a3df27a through sign-off of the base: routing in 2 h 22 min
+(20,495 markers after the first iteration, 0 at the end), setup +0.04 ps at
+SS and hold +2.5 ps at FF in sign-off, port registers within 21.0 ps of the
+mean, 66,910 placed cells, 833 hold and delay cells, 51.7 mW on the workload
+at SS and 0.58% IR drop. Sign-off failed on clock slew at TT (64.4 ps on four
+pins of `clkbuf_leaf_23_clk_core_regs`, a BUFx8 with 33 loads that the
+balance had made faster) and on `rebuilt`; its own clock report read 27.2
+ps of skew at SS and 32.0 ps at FF. ECO 1's layout ran on its final
+database; ECO 2's stopped in its first route round on a new flop placed
+under another net's M2 wire, which the placement did not see (the
+placement now reads every net's wires on the cleared layers, with the
+router's patches, as the route round's check does).
 
 The locked limits changed after release 1.0: they no longer add `macro_mw`
 to the SRAM model's own 3.0 mW, so power and IR drop now count each SRAM at
@@ -356,15 +380,22 @@ in its commit message.
   3 mW and another 3 mW that the limits then added). The locked limits now
   count 3 mW, as the requirements do, and run base-7's sign-off shows the
   SRAMs at 30.0 of 51.6 mW; release 1.0's table keeps its old figures.
-- `clk_core` skew at SS on the flow of r19 and r20: run base-7 ended at 39.7
-  ps at SS against the 30 ps limit (29.2 ps at FF), where release 1.0's base
-  ended at 24.9 ps. The latest groups at SS are gated line-packer queue
-  branches, the earliest register-tree leaves behind a long-wire repeater
-  that are early at SS only. The timing ECO's clock balance swaps threshold
-  flavours only; with the walk up the tree of c8b1c1e, rerun on base-7's
-  routed database, it reaches 33.0 ps at SS and 29.2 ps at FF
-  (`runs/r20_reset_reach.rst`). Until the tree stage closes the rest, no
-  layout of the mended RTL can be signed off.
+- `clk_core` skew on the flow of r19 to r21: run base-7 ended at 39.7 ps
+  at SS against the 30 ps limit (29.2 ps at FF), and run base-9 at 27.2 ps
+  at SS and 32.0 ps at FF, where release 1.0's base ended at 24.9 and 29.3
+  ps. After routing, before the ECO's balance, base-9's arrivals spread over
+  56.4 ps at SS and 45.2 ps at FF. The tree stage balances on placement
+  estimates, which know none of the global routes' detours, and the
+  global-route estimate of the same tree overstates the routed clock wires
+  (`runs/r21_tree_reach.rst`), so neither predicts the routed tree well; the
+  timing ECO's balance swaps threshold flavours only. Three attempts on
+  the flow (c8b1c1e's walk up the tree, the repeaters of a3df27a, a balance
+  on global-route parasitics) have not closed it at both corners.
+- Clock slew at TT on run base-9: 64.4 ps against sign-off's 60 ps at four
+  register clock pins of one leaf buffer (BUFx8, 33 loads), which the
+  balance had swapped to SL, its fastest flavour. The flow has no step that
+  sizes a leaf driver up for the routed load; the ECO's balance guards only
+  its slower swaps (68 ps at SS as a stand-in for 60 at TT).
 - The reset-reach check (`make reset-reach`) is structural: it finds
   registers that keep their state through a reset and see that reset
   through logic alone, on a generic netlist of the RTL. It does not model
