@@ -102,7 +102,7 @@ Sign-off of the base (``signoff run signoff/fpe_encoder.toml --record``):
    SIGNOFF FAIL fpe_encoder (not signed off): 27 passed; failed: clocks, rebuilt; not applicable: frozen, antenna, levels, faults, record
    FAIL  clocks  slew/func/TT: 64.402 ps (at most 60), u_fovea_delay.valid[4]/CLK; 4 of 12987 pins over
                  slew/shift/TT: the same
-   FAIL  rebuilt the committed views are release 1.0's
+   FAIL  rebuilt (views being copied into the clone as the check read them; see below)
 
 Every other check passed, crossings (6 of 6) and slack (42 of 42) among
 them: setup at SS +0.04 ps (``enc_ready`` to ``u_bit_packer.enc_valid_q/D``),
@@ -125,6 +125,42 @@ SLVT 3.5% of the cells. Own checks: skew at SS 27.2 ps passes, at FF 32.0
 ps fails (limit 30); scan chains, reserved M7 tracks and the other layout
 checks pass.
 
-The views that this run built were copied into the clone's ``views/`` as
-they appeared, but ``rebuilt`` compares the committed views, so it failed
-on release 1.0's; the copies were not committed.
+A script copied each revision's views from the build into the clone's
+``views/`` as soon as its views stage had written its stamp. The base's
+sign-off read them while the copy was still under way (one of the four
+files equal), so its ``rebuilt`` failed; ECO 1's sign-off read complete
+copies and its ``rebuilt`` passed. Either way the check compared this run's
+views with copies of themselves, which shows nothing about rebuilding; the
+committed views stay release 1.0's.
+
+ECO 1 and ECO 2 on base-9
+-------------------------
+
+ECO 1's layout (``flow/functional_eco.tcl`` with ``eco/eco1.tcl``, as the
+scripts stand) ran on base-9's final database: 36 logic cells added, 57
+nets routed, three route rounds, the last with no marker between a routed
+net and another. Its sign-off:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fpe_encoder_eco1 (not signed off): 29 passed; failed: clocks; not applicable: antenna, levels, faults, record
+
+``clocks`` fails on the base's four pins (64.4 ps at TT); ``frozen`` passes
+(no change to ports, pins, outline, clock tree or placement), setup at SS
++0.6 ps, hold at FF +2.5 ps. Its own clock report reads 27.2 ps at SS and
+32.0 ps at FF, as the base's.
+
+ECO 2's layout on ECO 1's final database stopped in its first route round:
+
+.. code-block:: text
+
+   Error: functional_eco.tcl, 642 route: new cells under other nets' wires: {u_reg_file.guard_set under _12724_ on M2} {u_reg_file.guard_set under _12724_ on M2}
+
+The placement of a new cell keeps clear of other nets' wires on M1, V1 and
+M2, but it gathered those wires from the nets of cells within 6 um of its
+search window only, and the route round's check reads every held net's
+wires with the router's patches. ``_12724_`` has no pin near the flop and
+an M2 wire over its site. ``window_wire_boxes`` (``flow/held_route.tcl``)
+now gathers every net's wires on those layers, with the patches, once a
+session, so that placement and check see the same wires. ECO 2's sign-off
+did not run on base-9.

@@ -33,8 +33,8 @@ mended at 452435f, in all three revisions (the ECO patches apply to the
 mended files as they stand), and `make reset-reach` checks it (below). The mended design has not
 been signed off yet. Its latest layout, run base-9 of a3df27a, passed every
 sign-off check of the base but two: clock slew at TT (64.4 ps against 60 at
-four register clock pins of one leaf) and `rebuilt` (the committed views
-are release 1.0's); its own clock report read 32.0 ps of `clk_core` skew at
+four register clock pins of one leaf) and `rebuilt` (the run's views were
+being copied into the clone as the check read them); its own clock report read 32.0 ps of `clk_core` skew at
 FF against 30 (`runs/r21_tree_reach.rst`). Release 1.0 remains the
 signed-off release.
 
@@ -123,12 +123,13 @@ SS and hold +2.5 ps at FF in sign-off, port registers within 21.0 ps of the
 mean, 66,910 placed cells, 833 hold and delay cells, 51.7 mW on the workload
 at SS and 0.58% IR drop. Sign-off failed on clock slew at TT (64.4 ps on four
 pins of `clkbuf_leaf_23_clk_core_regs`, a BUFx8 with 33 loads that the
-balance had made faster) and on `rebuilt`; its own clock report read 27.2
+balance had made faster) and on `rebuilt` (above); its own clock report read 27.2
 ps of skew at SS and 32.0 ps at FF. ECO 1's layout ran on its final
-database; ECO 2's stopped in its first route round on a new flop placed
-under another net's M2 wire, which the placement did not see (the
-placement now reads every net's wires on the cleared layers, with the
-router's patches, as the route round's check does).
+database (36 cells added, `frozen` passes) and its sign-off failed on the
+same clock slew only; ECO 2's layout stopped in its first route round on a
+new flop placed under another net's M2 wire, which the placement did not
+see (the placement now reads every net's wires on the cleared layers, with
+the router's patches, as the route round's check does).
 
 The locked limits changed after release 1.0: they no longer add `macro_mw`
 to the SRAM model's own 3.0 mW, so power and IR drop now count each SRAM at
