@@ -162,5 +162,25 @@ search window only, and the route round's check reads every held net's
 wires with the router's patches. ``_12724_`` has no pin near the flop and
 an M2 wire over its site. ``window_wire_boxes`` (``flow/held_route.tcl``)
 now gathers every net's wires on those layers, with the patches, once a
-session, so that placement and check see the same wires. ECO 2's sign-off
-did not run on base-9.
+session, so that placement and check see the same wires.
+
+With that change (6a3cf6a), a copy of base-9's build folder ran ECO 1's and
+then ECO 2's layout again. ECO 1's edit placed its 36 cells where it had
+before. ECO 2's edit placed ``u_reg_file.guard_set`` at 214.650 um instead
+of 214.920 um, and its route needed three rounds, the last with no marker
+between a routed net and another (4 on a routed net alone, as the split
+stage records):
+
+.. code-block:: text
+
+   after eco2 at ff: setup   187.0 ps, hold    3.3 ps (scan_en 0:    3.3), slew violations 0, cap violations 0
+   after eco2 at ss: setup     5.0 ps, hold    8.5 ps (scan_en 0:    8.5), slew violations 0, cap violations 0
+
+ECO 2's sign-off did not run in this session.
+
+Next
+----
+
+The TT clock slew needs a step that sizes up or splits a leaf driver for
+its routed load (the ECO's balance cannot: the leaf is SL already), and the
+mended design then a full run again.

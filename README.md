@@ -128,8 +128,10 @@ ps of skew at SS and 32.0 ps at FF. ECO 1's layout ran on its final
 database (36 cells added, `frozen` passes) and its sign-off failed on the
 same clock slew only; ECO 2's layout stopped in its first route round on a
 new flop placed under another net's M2 wire, which the placement did not
-see (the placement now reads every net's wires on the cleared layers, with
-the router's patches, as the route round's check does).
+see. The placement now reads every net's wires on the cleared layers, with
+the router's patches, as the route round's check does (6a3cf6a); with it,
+ECO 2's layout on base-9 routed in three rounds (setup +5.0 ps at SS, hold
++3.3 ps at FF in the flow), and its sign-off has not run yet.
 
 The locked limits changed after release 1.0: they no longer add `macro_mw`
 to the SRAM model's own 3.0 mW, so power and IR drop now count each SRAM at
