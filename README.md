@@ -47,7 +47,8 @@ scripts and constraints of 86cbcc1, and its final database, as make builds
 it, was the start of ECO 1. Since then the RTL has changed once, for the
 register port's reset hazard (f584442, then 452435f after run base-7's
 crossings check), and the flow for the scan-path hold cells (r19) and for
-run base-7's setup and clock slew misses (4fbd4cf). The base's RTL,
+run base-7's setup and clock slew misses (4fbd4cf), and for run base-8's
+long clock-tree nets (a3df27a). The base's RTL,
 constraints and scripts change only with a reason from a report, a review
 finding or a failing test.
 
