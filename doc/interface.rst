@@ -407,12 +407,13 @@ stay low for at least the next two ``clk_core`` edges.
 
 A register-port reset (``rst_reg_n`` low) withdraws the request and drops
 ``reg_ack``, and leaves the datapath running with its current settings and
-``STATUS`` as it is. An access that the core has already performed stays
-performed, and its acknowledge is lost. This includes a request taken at the
-first ``clk_reg`` edge after the reset arrives, which the core performs with its
-own address and data. A new request is taken once the core's acknowledge of
-the old one has returned to zero. A register-port reset clears ``reg_rdata`` to
-zero, and a core reset leaves it unchanged.
+``STATUS`` as it is. The block takes a request at the second rising edge of
+``clk_reg`` at which ``reg_req`` is high. A request not yet taken when the
+reset arrives is never performed, and one already taken is performed once,
+with its own address and data; its acknowledge is lost. A new request is taken
+once the core's acknowledge of the old one has returned to zero. A
+register-port reset clears ``reg_rdata`` to zero, and a core reset leaves it
+unchanged.
 
 The address, write-data and read-data holding registers have no reset, so a
 reset only withdraws a request and never changes data that the other domain
