@@ -74,14 +74,15 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
 	         wait $$! && test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_eco_report_*.log; exit 1; }; \
 	         cat $(FLOW_DIR)/reports/eco_timing.txt'
 
-# Net split where a pin still misses its slew limit, and delay cells where
-# hold is under its margin: new cells, and only the changed nets routed again
-# around the held wires of all others
+# Net split where a pin still misses its slew limit, clock drivers resized
+# where a clock pin's slew at TT is over the target, and delay cells where
+# hold is under its margin: new and resized cells, and only the changed nets
+# routed again around the held wires of all others
 $(FLOW_DIR)/7_split.odb: $(FLOW_DIR)/7_eco.odb FORCE
 	@STAGE_KEY="$(FLOW_ECO)" $(STAGE) $(FLOW_DIR)/7_split.hash $@ \
 	  $< $(FLOW_DIR)/7_eco.spef flow/split.tcl flow/hold_margins.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
-	  sh -c 'rm -f $(FLOW_DIR)/reports/split.txt $(FLOW_DIR)/7_split_extra.txt $(FLOW_DIR)/7_split_hold_*.txt $(FLOW_DIR)/7_split_setup_ss.txt $(FLOW_DIR)/reports/split_check_*.rpt; \
-	         for step in find hold_ss hold_ff edit; do \
+	  sh -c 'rm -f $(FLOW_DIR)/reports/split.txt $(FLOW_DIR)/7_split_extra.txt $(FLOW_DIR)/7_split_hold_*.txt $(FLOW_DIR)/7_split_setup_ss.txt $(FLOW_DIR)/7_split_clock.txt $(FLOW_DIR)/reports/split_check_*.rpt; \
+	         for step in find clock hold_ss hold_ff edit; do \
 	           SPLIT_STEP=$${step%_*} SPLIT_CORNER=$${step#hold_} $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_$$step.log 2>&1 || \
 	             { tail -20 $(FLOW_DIR)/7_split_$$step.log; exit 1; }; done; \
 	         for round in 1 2 3 4; do \
@@ -93,9 +94,11 @@ $(FLOW_DIR)/7_split.odb: $(FLOW_DIR)/7_eco.odb FORCE
 	         test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_split_check_$$round.log; exit 1; }; \
 	         SPLIT_STEP=extract $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_extract.log 2>&1 || \
 	           { tail -20 $(FLOW_DIR)/7_split_extract.log; exit 1; }; \
-	         SPLIT_STEP=report SPLIT_CORNER=ss $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_ss.log 2>&1 & \
+	         SPLIT_STEP=report SPLIT_CORNER=ss $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_ss.log 2>&1 & ss=$$!; \
+	         SPLIT_STEP=report SPLIT_CORNER=tt $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_tt.log 2>&1 & tt=$$!; \
 	         SPLIT_STEP=report SPLIT_CORNER=ff $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_ff.log 2>&1; status=$$?; \
-	         wait $$! && test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_split_report_*.log; exit 1; }; \
+	         wait $$ss || status=1; wait $$tt || status=1; \
+	         test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_split_report_*.log; exit 1; }; \
 	         cat $(FLOW_DIR)/reports/split.txt'
 
 # Fill, final database, DEF, netlist and GDS

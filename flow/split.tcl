@@ -29,16 +29,20 @@ source flow/hold_margins.tcl
 #
 # The stage runs as sessions, SPLIT_STEP naming each:
 #   find     SS and FF: the nets with a pin over its slew limit
+#   clock    TT: the buffers that drive a clock pin over the clock slew
+#            target, and the size that each is given
 #   hold     SS alone, then FF alone: the endpoints under the hold margin
-#   edit     the buffers placed at the centres of their load groups, and
-#            delay cells ahead of the hold endpoints, on free sites without
-#            wires of other nets on M1, V1 or M2 above them; the changed
-#            nets' wires removed
+#   edit     the clock buffers resized and placed again near their old
+#            place, the buffers placed at the centres of their load groups,
+#            and delay cells ahead of the hold endpoints, on free sites
+#            without wires of other nets on M1, V1 or M2 above them; the
+#            changed nets' wires removed
 #   route    one round (SPLIT_ROUND): the changed nets routed around the
 #            held nets
 #   check    the router's check of the round's result, every net regular
 #   extract  extraction, in a session whose database is not written
-#   report   SS alone, then FF alone: timing and slew after the split
+#   report   SS, FF and TT, each alone: timing and slew after the split,
+#            and at TT the clock pins' slew
 
 set step $::env(SPLIT_STEP)
 set reports $run_dir/reports
@@ -63,6 +67,20 @@ set hold_cell_ps 8.0
 # the cells would leave less than the timing ECO's 5 ps of setup.
 set hold_cell_ss_ps 32.0
 set split_setup_margin_ps 5.0
+# Sign-off holds the slew at every clock pin to 60 ps at TT, where the
+# library's own limit and the SDC's bind nowhere near. A clock net with a
+# sink over the target at TT gets its buffer driver resized up the ladder,
+# in its own flavour: the smallest size whose slew, estimated on the same
+# parasitics, meets the target, else the largest. On run base-9 three
+# leaves of the free registers' tree (BUFx8, 30 to 32 loads over up to
+# 70 um) reached 64.4, 60.2 and 57.8 ps; most of that is the wire, so
+# BUFx24 takes the worst to 55.0 ps only. The margin of 8 ps covers the new
+# routes of the driver's two nets (with a target of 56 ps, leaf 10's BUFx10
+# came out at 58.1 ps against its estimate of 54.6) and the scan flop that
+# ECO 2 puts on that leaf.
+set clock_slew_limit_ps 60.0
+set clock_slew_target_ps 52.0
+set clock_drive_ladder {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 # Site search around a load group's centre (um)
 set search_dx 4.0
 set search_dy 3.0
@@ -257,31 +275,37 @@ proc group_loads {loads k} {
   return $result
 }
 
-# Boxes of other nets' wires on the clear layers near a window, from the
-# nets of the cells in and around it
+# Boxes of other nets' wires on the clear layers near a window. Every
+# regular net's wires and router patches on those layers are gathered once
+# a session (the nets of nearby cells alone missed a wire that passes over
+# from farther away); wires removed after that still count, which only
+# makes the search stricter.
 proc window_wire_boxes {window} {
-  lassign $window wx0 wy0 wx1 wy1
-  set margin [dbu 6.0]
-  set nets [dict create]
-  foreach inst [$::block getInsts] {
-    set box [$inst getBBox]
-    if {[$box xMax] < $wx0 - $margin || [$box xMin] > $wx1 + $margin ||
-        [$box yMax] < $wy0 - $margin || [$box yMin] > $wy1 + $margin} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set nets [$net getName] $net
+  if {![info exists ::clear_wire_boxes]} {
+    set ::clear_wire_boxes {}
+    set def $::run_dir/7_split_clear_wires.def
+    write_def $def
+    set patches [def_patches $def]
+    file delete $def
+    foreach net [$::block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set shapes [wire_shapes $wire]
+      if {[dict exists $patches [$net getName]]} {
+        lappend shapes {*}[dict get $patches [$net getName]]
+      }
+      foreach box [boxes_of $shapes] {
+        if {[lsearch -exact $::clear_layers [lindex $box 0]] < 0} continue
+        lappend ::clear_wire_boxes [concat $box [list [$net getName]]]
+      }
     }
   }
+  lassign $window wx0 wy0 wx1 wy1
   set boxes {}
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach box [boxes_of [wire_shapes $wire]] {
-      if {[lsearch -exact $::clear_layers [lindex $box 0]] < 0} continue
-      if {[overlaps [list - $wx0 $wy0 $wx1 $wy1] $box]} {
-        lappend boxes [concat $box [list $name]]
-      }
+  foreach box $::clear_wire_boxes {
+    if {[overlaps [list - $wx0 $wy0 $wx1 $wy1] $box]} {
+      lappend boxes $box
     }
   }
   return $boxes
@@ -289,7 +313,8 @@ proc window_wire_boxes {window} {
 
 # The nearest free site for a cell of the master near x y: inside a row,
 # clear of every cell and blockage, and with no other net's wire on the
-# clear layers over the cell
+# clear layers over the cell; a cell without a placement (a resized one
+# that is being placed again) is no obstacle
 # The nearest free site in the search window, else in a window twice and
 # then three times as wide and tall: on run base-5 a load group of net13530
 # at 178.1, 84.0 um had no free site within the first
@@ -316,6 +341,7 @@ proc find_site_within {master cx cy placed search_dx search_dy} {
   lassign $window wx0 wy0 wx1 wy1
   set cells {}
   foreach inst [$::block getInsts] {
+    if {![$inst isPlaced]} continue
     set box [$inst getBBox]
     if {[$box xMax] <= $wx0 || [$box xMin] >= $wx1 || [$box yMax] <= $wy0 || [$box yMin] >= $wy1} continue
     lappend cells [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -714,6 +740,52 @@ proc read_hold_endpoints {} {
   return $worst
 }
 
+# Worst slew at the clock pins of registers and SRAMs, by the net that
+# feeds them: {net {worst_ps pin}}
+proc clock_pin_slews {} {
+  set worst [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      error "split: clock pin [get_full_name $pin] is no instance pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set slew [get_property $pin slew_max]
+    set name [$net getName]
+    if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 0]} {
+      dict set worst $name [list $slew [get_full_name $pin]]
+    }
+  }
+  return $worst
+}
+
+# Worst slew at a net's input pins
+proc net_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# The clock drivers that the clock step resized: {net inst old new}
+proc read_clock_resizes {} {
+  set rows {}
+  if {![file exists $::run_dir/7_split_clock.txt]} {
+    error "split: 7_split_clock.txt is missing: the clock step has not run"
+  }
+  set channel [open $::run_dir/7_split_clock.txt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lappend rows [lrange $line 0 3]
+  }
+  close $channel
+  return $rows
+}
+
 switch -- $step {
   find {
     file delete $reports/split.txt
@@ -763,6 +835,64 @@ switch -- $step {
     }
     close $channel
     note "slew before the split: $pins pins over the limit"
+  }
+  clock {
+    # Clock-pin slew at TT, and each clock net's buffer driver resized
+    # where a sink is over the target
+    set channel [open $run_dir/7_split_clock.txt w]
+    puts $channel "# clock net, driver, master, new master, worst clock-pin slew at tt (ps), estimate with the new master (ps)"
+    if {$::env(FLOW_ECO) eq "0"} {
+      close $channel
+      note "FLOW_ECO=0: no clock driver is resized"
+      exit
+    }
+    load_timing 7_eco.odb 7_eco.spef tt
+    set slews [clock_pin_slews]
+    set over 0
+    set resized 0
+    dict for {name worst} $slews {
+      lassign $worst slew pin
+      if {$slew > $clock_slew_limit_ps} {
+        incr over
+      }
+      if {$slew <= $clock_slew_target_ps} continue
+      set net [$block findNet $name]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        note [format "clock: %s reaches %.1f ps at %s and has no cell driver; not resized" $name $slew $pin]
+        continue
+      }
+      set old [[$driver getMaster] getName]
+      if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} $old -> size flavour] || [lsearch -exact $clock_drive_ladder $size] < 0} {
+        note [format "clock: %s reaches %.1f ps at %s; its driver %s (%s) is no buffer of the ladder; not resized" \
+          $name $slew $pin [$driver getName] $old]
+        continue
+      }
+      set estimate $slew
+      set new $old
+      foreach larger [lrange $clock_drive_ladder [expr {[lsearch -exact $clock_drive_ladder $size] + 1}] end] {
+        set new ${larger}_ASAP7_75t_$flavour
+        replace_cell [get_cells [$driver getName]] $new
+        set estimate [net_sink_slew $net]
+        if {$estimate <= $clock_slew_target_ps} break
+      }
+      if {$new eq $old} {
+        note [format "clock: %s reaches %.1f ps at %s; its driver %s is the ladder's largest; not resized" \
+          $name $slew $pin [$driver getName]]
+        continue
+      }
+      puts $channel [format "%s %s %s %s %.1f %.1f" $name [$driver getName] $old $new $slew $estimate]
+      note [format "clock: %s reaches %.1f ps at %s; %s from %s to %s, estimate %.1f ps%s" $name $slew $pin \
+        [$driver getName] $old $new $estimate [expr {$estimate > $clock_slew_target_ps ? " (still over the target)" : ""}]]
+      incr resized
+    }
+    close $channel
+    note "clock tt: [dict size $slews] clock nets, $over with a pin over $clock_slew_limit_ps ps, $resized drivers resized for the target of $clock_slew_target_ps ps"
   }
   hold {
     # Hold needs the clock latency of one corner, so each corner has a
@@ -815,6 +945,47 @@ switch -- $step {
     set changed {}
     set placed {}
     set count 0
+    # Clock drivers resized: both nets' wires removed first, so that they
+    # hold no site; the cell placed again on the free site nearest its old
+    # centre
+    foreach row [read_clock_resizes] {
+      lassign $row name inst_name old new
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+        error "split: clock driver $inst_name is not a $old in the database"
+      }
+      set new_master [[ord::get_db] findMaster $new]
+      set box [$inst getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        if {[lsearch -exact $changed [$net getName]] < 0} {
+          lappend changed [$net getName]
+        }
+      }
+      if {![$inst swapMaster $new_master]} {
+        error "split: $inst_name cannot take $new"
+      }
+      $inst setPlacementStatus NONE
+      set site [find_site $new_master $cx $cy $placed]
+      if {$site eq ""} {
+        error "split: no free site near [microns $cx] [microns $cy] um for $inst_name ($new)"
+      }
+      lassign $site x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend placed [list - $x $y [expr {$x + [$new_master getWidth]}] [expr {$y + [$new_master getHeight]}]]
+      note [format "clock: %s from %s to %s at %.3f %.3f um %s (was centred at %.3f %.3f um)" \
+        $inst_name $old $new [microns $x] [microns $y] $orient [microns $cx] [microns $cy]]
+    }
+    set resized [llength [read_clock_resizes]]
     foreach name [read_split_nets] {
       set net [$block findNet $name]
       set loads {}
@@ -825,6 +996,9 @@ switch -- $step {
       }
       if {[llength [$net getBTerms]]} {
         error "split: $name reaches a port"
+      }
+      if {[lsearch -exact $changed $name] >= 0} {
+        error "split: $name is a net of a resized clock driver"
       }
       set k [expr {([llength $loads] + $split_loads - 1) / $split_loads}]
       set index 0
@@ -943,7 +1117,7 @@ switch -- $step {
       puts $channel [list $name]
     }
     close $channel
-    note "edit: $count buffers, $hold_count delay cells, [llength $changed] nets to route"
+    note "edit: $resized clock drivers resized, $count buffers, $hold_count delay cells, [llength $changed] nets to route"
     write_db $run_dir/7_split_edit.odb
   }
   route {
@@ -977,10 +1151,14 @@ switch -- $step {
       write_db $run_dir/7_split.odb
       exit
     }
-    # New cells, for the clash check
+    # New and resized cells, for the clash check
     set new_cells {}
+    set moved {}
+    foreach row [read_clock_resizes] {
+      lappend moved [lindex $row 1]
+    }
     foreach inst [$block getInsts] {
-      if {[string match split_* [$inst getName]]} {
+      if {[string match split_* [$inst getName]] || [lsearch -exact $moved [$inst getName]] >= 0} {
         set box [$inst getBBox]
         lappend new_cells [list [$inst getName] [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
       }
@@ -1056,6 +1234,30 @@ switch -- $step {
   report {
     set corner $::env(SPLIT_CORNER)
     load_timing 7_split.odb 7_split.spef $corner
+    if {$corner eq "tt"} {
+      # Clock-pin slew, which sign-off judges at TT
+      set worst 0.0
+      set worst_pin ""
+      set over 0
+      dict for {name row} [clock_pin_slews] {
+        lassign $row slew pin
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin $pin
+        }
+      }
+      foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $clock_slew_limit_ps} {
+          incr over
+        }
+      }
+      note [format "after the split tt: clock pins' worst slew %.1f ps at %s, %d pins over %.0f ps" $worst $worst_pin $over $clock_slew_limit_ps]
+      foreach row [read_clock_resizes] {
+        lassign $row name inst_name old new
+        note [format "  tt %s (%s): worst clock-pin slew %.1f ps" $name $new [net_sink_slew [$block findNet $name]]]
+      }
+      exit
+    }
     set_case_analysis 0 [get_ports scan_en]
     set setup [sta::worst_slack -scene $corner -max]
     set hold_func [sta::worst_slack -scene $corner -min]
