@@ -63,10 +63,16 @@ for label, folder, run, checks in revisions:
     rep = report(folder)
     part = signoff / f"part_{checks}.log"
     rc = signoff / f"part_{checks}.rc"
-    if not rc.is_file() or rc.read_text().strip() != "0":
-        fail(f"{rc}: the own checks of {label} did not pass")
+    if not rc.is_file():
+        fail(f"{rc} is missing: the own checks of {label} did not run")
     own = build / "backflow" / run
     col = {}
+    # An own check that failed is shown as failed, never left out
+    part_text = part.read_text() if part.is_file() else fail(f"{part} is missing")
+    own_failed = re.findall(r"^FAIL (.+?):", part_text, re.M)
+    if rc.read_text().strip() != "0" and not own_failed:
+        fail(f"{rc}: the own checks of {label} failed without a FAIL line")
+    col["own"] = "all pass" if not own_failed else "failed: " + ", ".join(own_failed)
     col["verdict"] = "SIGNOFF " + rep["verdict"] + (" (--release)" if rep.get("release") else "")
     failed = [c for c, v in rep["checks"].items() if v["status"] not in ("pass", "n/a")]
     col["checks"] = (f"{sum(v['status'] == 'pass' for v in rep['checks'].values())} passed, "
@@ -78,12 +84,16 @@ for label, folder, run, checks in revisions:
                    f"{ps(figure(rep, 'hold_slack_func_SS_ns'))} SS")
     col["shift"] = f"{ps(figure(rep, 'setup_slack_shift_SS_ns'))} setup SS, {ps(figure(rep, 'hold_slack_shift_FF_ns'))} hold FF"
     log = own / "clock_report_8_final.log"
-    skew = own_line(log, r"^PASS skew clk_core (ss|ff): ([\d.]+) ps")
-    ports = own_line(log, r"^PASS port_registers clk_core (ss|ff): \d+ registers, worst ([\d.]+) ps")
+    skew = own_line(log, r"^(PASS|FAIL) skew clk_core (ss|ff): ([\d.]+) ps")
+    ports = own_line(log, r"^(PASS|FAIL) port_registers clk_core (ss|ff): \d+ registers, worst ([\d.]+) ps")
     if len(skew) != 2 or len(ports) != 2:
-        fail(f"{log}: clock report lines missing or failed")
-    col["skew"] = f"{dict(skew)['ss']} SS, {dict(skew)['ff']} FF"
-    col["ports"] = f"{dict(ports)['ss']} SS, {dict(ports)['ff']} FF"
+        fail(f"{log}: clock report lines missing")
+
+    def by_corner(lines):
+        found = {corner: value + (" (FAIL)" if verdict == "FAIL" else "") for verdict, corner, value in lines}
+        return f"{found['ss']} SS, {found['ff']} FF"
+    col["skew"] = by_corner(skew)
+    col["ports"] = by_corner(ports)
     col["slew"] = f"{figure(rep, 'clock_slew_ps'):.1f}"
     col["latency"] = f"{figure(rep, 'clock_arrival_clk_core_func_SS_ns') * 1000:.1f} SS, {figure(rep, 'clock_arrival_clk_core_func_FF_ns') * 1000:.1f} FF"
     col["ir"] = f"{figure(rep, 'ir_drop_mv'):.2f} mV ({figure(rep, 'ir_drop_pct'):.2f}%)"
@@ -135,6 +145,7 @@ table = [
     ("Scan shift, own check", "9 chains", "scan"),
     ("Reserved M7 tracks, own check", "free", "m7"),
     ("Four-state reset check, own check", "no X", "xcheck"),
+    ("Own final-layout checks", "all pass", "own"),
 ]
 print("| Target | Limit | " + " | ".join(label for label, _ in columns) + " |")
 print("|---|---|" + "---|" * len(columns))
