@@ -8,7 +8,7 @@ pixels into 2,048-pixel packed lines and compresses each packed line into a
 bit budget for the link layer. It is built in ASAP7 at 1.06 GHz as one flat
 hard block with ten 256 x 128 SRAMs, and the bridge places it twice.
 
-![Final layout of run base-9 (not signed off), placed cells by unit](runs/base9_units.png)
+![Final layout of run base-10, placed cells by unit](runs/base10_units.png)
 
 Release 1.0 holds three revisions of the block, the frozen base and the two
 functional ECOs on its routed database, and each is **signed off**: one
@@ -30,13 +30,14 @@ Release 1.0 carries a reset hazard in the register port: a reset that
 arrives inside the capture window of an access edge can acknowledge a read
 with the previous read's data, or repeat the previous access. The RTL is
 mended at 452435f, in all three revisions (the ECO patches apply to the
-mended files as they stand), and `make reset-reach` checks it (below). The mended design has not
-been signed off yet. Its latest layout, run base-9 of a3df27a, passed every
-sign-off check of the base but two: clock slew at TT (64.4 ps against 60 at
-four register clock pins of one leaf) and `rebuilt` (the run's views were
-being copied into the clone as the check read them); its own clock report read 32.0 ps of `clk_core` skew at
-FF against 30 (`runs/r21_tree_reach.rst`). Release 1.0 remains the
-signed-off release.
+mended files as they stand), and `make reset-reach` checks it (below). Run
+base-10 (74ed6b4) laid out the mended design, and `make signoff
+SIGNOFF_FLAGS=--record` ended SIGNOFF PASS for the base, ECO 1 and ECO 2;
+its views are committed (3bfd7cb) and its figures are in the table of
+run base-10 below (`runs/r22_clock_slew.rst`). Its own clock report reads
+32.0 ps of `clk_core` skew at FF against 30 (listed in `signoff/pending`),
+and no clean-checkout `--release` run of it has been made yet, so release
+1.0 remains the released set.
 
 ![New cells of ECO 1 (red) and ECO 2 (blue), release run r18](runs/eco_cells.png)
 
@@ -47,8 +48,9 @@ scripts and constraints of 86cbcc1, and its final database, as make builds
 it, was the start of ECO 1. Since then the RTL has changed once, for the
 register port's reset hazard (f584442, then 452435f after run base-7's
 crossings check), and the flow for the scan-path hold cells (r19) and for
-run base-7's setup and clock slew misses (4fbd4cf), and for run base-8's
-long clock-tree nets (a3df27a). The base's RTL,
+run base-7's setup and clock slew misses (4fbd4cf), for run base-8's
+long clock-tree nets (a3df27a), and for run base-9's clock slew at TT
+(74ed6b4). The base's RTL,
 constraints and scripts change only with a reason from a report, a review
 finding or a failing test.
 
@@ -83,7 +85,8 @@ changed after 686aedc.
 
 Release 1.1 is to sign off the three revisions again with the register
 port's reset hazard mended and the scan-path hold cells removed at their
-cause; release 1.0 above stays the signed-off release until it does. On release 1.0's final base, 8,005 hold and delay cells
+cause; release 1.0 above stays the released set until a clean checkout of
+release 1.1 has passed `make signoff SIGNOFF_FLAGS=--release`. On release 1.0's final base, 8,005 hold and delay cells
 (807.6 um2, 10.9% of the placed cells) stand in the base, 7,249 of them
 ahead of scan inputs only: the chains were stitched by location before the
 tree, so 77% of their links join flops on different clock leaf nets, where
@@ -132,7 +135,22 @@ new flop placed under another net's M2 wire, which the placement did not
 see. The placement now reads every net's wires on the cleared layers, with
 the router's patches, as the route round's check does (6a3cf6a); with it,
 ECO 2's layout on base-9 routed in three rounds (setup +5.0 ps at SS, hold
-+3.3 ps at FF in the flow), and its sign-off has not run yet.
++3.3 ps at FF in the flow).
+
+Run base-10 took base-9's routed database, whose stages 74ed6b4 leaves
+unchanged, through a split stage that now times the clock pins at TT and
+gives each clock net with a pin over 52 ps a larger driver in its own
+flavour, placed again near its old place, with both of its nets routed
+again around the held wires (`runs/r22_clock_slew.rst`). Base-9's three
+slowest leaves went from BUFx8 to BUFx12f, BUFx12 and BUFx24, and the worst
+clock pin at TT from 64.4 to 54.1 ps (55.7 ps on ECO 2, whose new flop joins
+that leaf). With the views of this build committed (3bfd7cb), `make signoff
+SIGNOFF_FLAGS=--record` ended SIGNOFF PASS for the base (29 passed), ECO 1
+(30) and ECO 2 (30). Setup at SS ends at +1.2, +0.2 and +0.5 ps, on the
+`enc_ready` port path that base-9 ended on (+0.04 ps there), and hold at FF
+at +2.5 ps. The flow had read that port path 7 ps better than sign-off,
+because its sessions read the SDC before the SPEF (open items). The own
+checks pass on all three but the `clk_core` skew at FF (32.0 ps).
 
 The locked limits changed after release 1.0: they no longer add `macro_mw`
 to the SRAM model's own 3.0 mW, so power and IR drop now count each SRAM at
@@ -144,7 +162,47 @@ old count (6 mW a SRAM).
 
 ## Targets
 
-### By revision
+### Run base-10, by revision
+
+Not yet a release: the development run of r22, commit 74ed6b4 with the
+views of 3bfd7cb, `make signoff SIGNOFF_FLAGS=--record`, printed from its
+sign-off reports and own-check files by `scripts/release_table.py`.
+
+| Target | Limit | base | ECO 1 | ECO 2 |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off checks | all pass | 29 passed, 5 N/A | 30 passed, 4 N/A | 30 passed, 4 N/A |
+| Change against the start (sign-off `frozen`) | at most 300 added, 1,000 moved | none | 36 added, 0 moved, 0 resized; 62 nets rerouted | 11 added, 0 moved, 0 resized; 29 nets rerouted |
+| `clk_core` setup slack, func (ps) | >= 0 at 943 ps | +1.2 SS, +132.3 TT, +191.8 FF | +0.2 SS, +132.4 TT, +191.5 FF | +0.5 SS, +132.3 TT, +191.1 FF |
+| Hold slack, func (ps) | >= 0 | +2.5 FF, +10.2 TT, +9.8 SS | +2.5 FF, +10.2 TT, +8.8 SS | +2.5 FF, +10.3 TT, +9.1 SS |
+| Shift mode (ps) | >= 0 | +65.5 setup SS, +2.5 hold FF | +52.0 setup SS, +2.5 hold FF | +49.8 setup SS, +2.5 hold FF |
+| `clk_core` skew, own check (ps) | 30 | 27.2 SS, 32.0 (FAIL) FF | 27.2 SS, 32.0 (FAIL) FF | 27.2 SS, 32.0 (FAIL) FF |
+| Port registers from the mean, own check (ps) | 30 | 12.5 SS, 21.0 FF | 12.5 SS, 21.0 FF | 12.5 SS, 21.0 FF |
+| Clock slew, TT (ps) | 60 | 54.1 | 54.1 | 55.7 |
+| `clk_core` insertion, mean (ps) | recorded | 392.9 SS, 228.5 FF | 392.9 SS, 228.5 FF | 392.9 SS, 228.5 FF |
+| Static IR drop, worst rail | 1.5% | 3.65 mV (0.58%) | 3.65 mV (0.58%) | 3.65 mV (0.58%) |
+| Power on the workload, SS | recorded | 51.7 mW (30.0 SRAMs, 11.0 clock, 2.0 leakage) | 51.7 mW (30.0 SRAMs, 11.0 clock, 2.0 leakage) | 51.7 mW (30.0 SRAMs, 11.0 clock, 2.0 leakage) |
+| Workload bench (worst run) | at most 1,024 cycles, 0 stalls | 1024 cycles a packed line, 0 input stalls | 1024 cycles a packed line, 0 input stalls | 1024 cycles a packed line, 0 input stalls |
+| Bench coverage | 90% | 99.80% lines, 98.88% branches | 99.54% lines, 97.54% branches | 99.54% lines, 97.54% branches |
+| Mutants caught | 85% of 30, 70% of 20 | 100% of 30, 80% of 20 | 100% of 30, 80% of 20 | 100% of 30, 80% of 20 |
+| Cells | about 48,000 | 55,784 synthesized, 66,910 placed | 55,615 synthesized, 66,946 placed | 55,724 synthesized, 66,957 placed |
+| Die area, utilization | 52,150 to 52,160 um2 | 52,155 um2, 49.9% | 52,155 um2, 49.9% | 52,155 um2, 49.9% |
+| Routing, DRC, LVS | clean | routing pass (0 markers), drc pass (0), lvs pass | routing pass (0 markers), drc pass (0), lvs pass | routing pass (0 markers), drc pass (0), lvs pass |
+| SLVT share, own check | at most 28% | 3.5% of 66,910 | 3.5% of 66,946 | 3.5% of 66,957 |
+| Scan shift, own check | 9 chains | 9 chains flush | 9 chains flush | 9 chains flush |
+| Reserved M7 tracks, own check | free | pass (1,674 tracks) | pass (1,674 tracks) | pass (1,674 tracks) |
+| Four-state reset check, own check | no X | pass (424 cycles) | pass (424 cycles) | pass (424 cycles) |
+| Own final-layout checks | all pass | failed: skew clk_core ff | failed: skew clk_core ff | failed: skew clk_core ff |
+
+N/A: `antenna` (the kit has no antenna rules), `levels` (one level),
+`faults` (none planted), `record` (the run recorded its figures) and
+`frozen` in the base. Power and IR drop rest on the SRAMs' typical-only
+model, at 3 mW a SRAM: they are estimates. DRC judges 113 of the die's 561
+windows a draw. The skew at FF is the own check's 30 ps, listed in
+`signoff/pending`; the sign-off command's own clock limits (port registers
+within 47.15 ps of the mean, clock slew 60 ps at TT) pass.
+
+### Release 1.0, by revision
 
 | Target | Limit | base | ECO 1 | ECO 2 |
 |---|---|---|---|---|
@@ -181,7 +239,7 @@ in the base (nothing to compare with). Power and IR drop rest on the SRAMs'
 typical-only model and count each SRAM at 6 mW (`signoff/pending`): they
 are estimates. DRC judges 113 of the die's 561 windows a draw.
 
-### Base in detail
+### Release 1.0's base in detail
 
 The figures below are run base-4's (r14), with the commit and run of each;
 the release run r18 gave the same base figures to the 0.1 ps, 0.1 mW and the cell.
@@ -228,7 +286,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | the twelve top-level bench runs on the RTL (`RUNS="workload bitpos"` for some) |
 | `make unit` | unit testbenches of the front end, back end and control units |
 | `make place FLOW_RUN=base` | synthesis, floorplan, power grid, scan and placement, one checkpoint a stage |
-| `make cts global-route route eco split finish views` | clock tree (the tree in one session, `6_tree.odb`; then in another the scan chains ordered by clock leaf, `6_scan_chains.txt`, and timing repair with hold margins by path kind, `flow/hold_margins.tcl`), global route with one repair, detailed routing (at `FLOW_ROUTE_THREADS`, 12, and alone on the machine: about 35 GB), timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit and a delay cell ahead of each endpoint under its hold margin (10 ps, 3 ps on scan-in links; new cells, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
+| `make cts global-route route eco split finish views` | clock tree (the tree in one session, `6_tree.odb`; then in another the scan chains ordered by clock leaf, `6_scan_chains.txt`, and timing repair with hold margins by path kind, `flow/hold_margins.tcl`), global route with one repair, detailed routing (at `FLOW_ROUTE_THREADS`, 12, and alone on the machine: about 35 GB), timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit, a larger driver for any clock net with a clock pin over 52 ps at TT, and a delay cell ahead of each endpoint under its hold margin (10 ps, 3 ps on scan-in links; new cells, and only the changed nets routed again around the held wires of all others), fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
 | `make hold-survey FLOW_RUN=base CHECK_STAGE=8_final` | hold and delay cells by master, ahead of scan inputs or data pins, and each scan-in link's clock arrivals and hold slack with and without its cells, at FF and SS (a measurement) |
 | `make unit-image FLOW_RUN=base` | the layout picture: placed cells by unit, SRAMs outlined and named |
 | `make survivors` | the sign-off's three surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
@@ -344,9 +402,10 @@ in its commit message.
   cells, 7,249 of them ahead of scan inputs only, because its chains follow
   placement rather than the clock tree (`runs/r19_scan_hold.rst`). The fix
   (chains ordered by clock leaf after the tree, hold margins by path kind)
-  brings the count to 657 at global route on run base-6, but no layout with
-  it has been routed through the split stage and signed off yet, so release
-  1.0 still ships the 8,005.
+  brings the count to 657 at global route on run base-6 and to 833 in run
+  base-10's signed-off base (828 from the tree and global-route stages, 5
+  from the split stage), but no release has it yet, so release 1.0 still
+  ships the 8,005.
 - Detailed routing took 1 h 56 min at 12 threads with a peak of 35.5 GB on
   run base-4 (3 h 25 min to 5 h at 8 threads on base-3), and 1 h 52 min with
   36.0 GB on run base-7, so only one can run at a time here. Its first iteration leaves about 18,600 markers (base-4:
@@ -384,10 +443,10 @@ in its commit message.
   3 mW and another 3 mW that the limits then added). The locked limits now
   count 3 mW, as the requirements do, and run base-7's sign-off shows the
   SRAMs at 30.0 of 51.6 mW; release 1.0's table keeps its old figures.
-- `clk_core` skew on the flow of r19 to r21: run base-7 ended at 39.7 ps
-  at SS against the 30 ps limit (29.2 ps at FF), and run base-9 at 27.2 ps
-  at SS and 32.0 ps at FF, where release 1.0's base ended at 24.9 and 29.3
-  ps. After routing, before the ECO's balance, base-9's arrivals spread over
+- `clk_core` skew on the flow of r19 to r22: run base-7 ended at 39.7 ps
+  at SS against the 30 ps limit (29.2 ps at FF), and runs base-9 and
+  base-10 at 27.2 ps at SS and 32.0 ps at FF, where release 1.0's base
+  ended at 24.9 and 29.3 ps. After routing, before the ECO's balance, base-9's arrivals spread over
   56.4 ps at SS and 45.2 ps at FF. The tree stage balances on placement
   estimates, which know none of the global routes' detours, and the
   global-route estimate of the same tree overstates the routed clock wires
@@ -395,11 +454,20 @@ in its commit message.
   timing ECO's balance swaps threshold flavours only. Three attempts on
   the flow (c8b1c1e's walk up the tree, the repeaters of a3df27a, a balance
   on global-route parasitics) have not closed it at both corners.
-- Clock slew at TT on run base-9: 64.4 ps against sign-off's 60 ps at four
-  register clock pins of one leaf buffer (BUFx8, 33 loads), which the
-  balance had swapped to SL, its fastest flavour. The flow has no step that
-  sizes a leaf driver up for the routed load; the ECO's balance guards only
-  its slower swaps (68 ps at SS as a stand-in for 60 at TT).
+- The flow's timing sessions read the SDC before the SPEF, so the sign-off
+  helper picks the register from which the port budgets count on arrivals
+  without the extracted wires, while sign-off reads the parasitics first. On
+  run base-9 the flow read +7.4 ps of setup at SS on `enc_ready` to
+  `u_bit_packer.enc_valid_q`, and sign-off +0.04 ps; a session that reads
+  the SPEF first gave sign-off's figure to 0.01 ps (`runs/r22_clock_slew.rst`).
+  The timing ECO's 5 ps setup margin on port paths therefore rests on the
+  wrong reference. The flow's sessions are not changed yet, as that changes
+  the ECO stage's result and needs a new run.
+- The split stage's clock step resizes a clock net's driver on an estimate
+  from the old routes; the new routes of run base-10's leaf 10 came out
+  3.5 ps slower than the estimate. Its 52 ps target leaves 8 ps below
+  sign-off's 60 for that and for ECO 2's new flop on the same leaf. Nothing
+  checks TT clock slew after the functional ECOs but sign-off.
 - The reset-reach check (`make reset-reach`) is structural: it finds
   registers that keep their state through a reset and see that reset
   through logic alone, on a generic netlist of the RTL. It does not model
