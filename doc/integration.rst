@@ -35,10 +35,10 @@ static IR-drop limit at SS is shared between the levels, because their drops
 add. The block keeps its own drop, measured from its M9 straps held at the
 supply, within 1.5% of 0.63 V (9.5 mV), so the bridge's grid from its bumps
 to the block's straps must keep its drop within the other 1.5%. Sign-off reads
-0.56% (VDD) and 0.55% (VSS) on every revision, with each SRAM counted at
-6 mW (its model's 3 mW and another 3 mW that the limits add), so the figure
-is pessimistic. The worst nodes lie among the largest clock buffers
-(``runs/r15_base_closure.rst``).
+0.58% (VDD) and 0.57% (VSS) on every revision of run base-10, with each SRAM
+counted at 3 mW from its typical-only model, so the figure is an estimate.
+The worst nodes lie among the largest clock buffers: an SRAM clock repeater
+(VDD) and a leaf driver (VSS) near 65.7 um, 75 to 85 um.
 
 Clocks and resets
 =================
@@ -108,14 +108,15 @@ The gaze port comes from the eye-tracker logic across the die, so its 470 ps
 outside the block leaves 443 ps inside, the least of any port.
 
 Flat timing of the bridge can read hold inside a block a few picoseconds
-worse than the block alone, so the flow's split stage puts a delay cell ahead
-of each endpoint with less than 10 ps of hold in its own timing, at SS and FF.
-The margin is not met everywhere: on the signed-off layout (run base-4) one
-endpoint at SS stays at +5.9 ps in the flow's timing, and sign-off reads the
-worst hold as +7.2 ps at SS (from ``gaze_x[8]``, timed with the driver cell
-above at the port) and +9.8 ps at FF. A bridge whose flat hold analysis reads
-the block more than about 7 ps worse than the block alone should check these
-paths first.
+worse than the block alone. The flow keeps 10 ps of hold on data paths and
+3 ps on scan-in links in its own timing, at SS and FF, with delay cells in
+its split stage where the earlier repairs left less. On the layout of run
+base-10 sign-off reads the worst hold in func mode as +2.5 ps at FF, from
+``scan_in[8]`` to ``u_reg_port.wdata_hold[7]/SI``, and +8.8 to +9.8 ps at SS,
+from ``scan_in[6]`` to ``u_line_packer.write_addr[0]/SI``; the worst data
+path at FF has +13.7 ps (``u_zone_map.beat_3[65]/D``). A bridge whose flat
+hold analysis reads the block more than about 2 ps worse than the block
+alone should check the scan inputs first.
 
 Hand-off views
 ==============
@@ -183,42 +184,42 @@ number with the latency in it cannot follow. The reference arrivals were:
      - ``clk_reg`` reference arrival, late / early (ps)
    * - Base
      - SS
-     - 412.9 / 355.0
-     - 156.8 / 132.8
+     - 421.0 / 364.7
+     - 159.9 / 135.4
    * - Base
      - TT
-     - 300.7 / 259.7
-     - 113.1 / 96.5
+     - 308.0 / 267.0
+     - 114.0 / 99.0
    * - Base
      - FF
-     - 237.9 / 206.6
-     - 88.1 / 76.9
+     - 243.9 / 213.1
+     - 90.0 / 77.2
    * - ECO 1
      - SS
-     - 413.0 / 354.9
-     - 156.8 / 132.8
+     - 422.0 / 363.8
+     - 159.9 / 135.4
    * - ECO 1
      - TT
-     - 301.0 / 259.4
-     - 113.1 / 96.5
+     - 307.9 / 267.1
+     - 114.0 / 99.0
    * - ECO 1
      - FF
-     - 237.9 / 206.6
-     - 88.1 / 76.9
+     - 244.1 / 212.8
+     - 90.0 / 77.2
    * - ECO 2
      - SS
-     - 412.2 / 355.6
-     - 156.8 / 132.8
+     - 421.7 / 364.1
+     - 159.9 / 135.4
    * - ECO 2
      - TT
-     - 298.4 / 262.1
-     - 113.1 / 96.5
+     - 308.0 / 266.9
+     - 114.0 / 99.0
    * - ECO 2
      - FF
-     - 237.9 / 206.5
-     - 88.1 / 76.9
+     - 244.5 / 212.4
+     - 90.0 / 77.2
 
-These are func mode's, from the final databases of release run r18 (``runs/r18_release.rst``); the reference register itself can differ between revisions where several lie equally near the mean. Shift mode's are in each revision's ``port_delays_shift_CORNER.txt``.
+These are func mode's, from the final databases of run base-10 (``runs/r22_clock_slew.rst``); the reference register itself can differ between revisions where several lie equally near the mean. Shift mode's are in each revision's ``port_delays_shift_CORNER.txt``.
 
 Each timing model is written in a session of its own, with only its corner
 loaded, because with several loaded the fast model takes the slow
@@ -254,25 +255,25 @@ Software tells them apart by ``ID`` bits 5:4 (:doc:`interface`).
      - 36 logic cells
      - 5 logic cells, 2 scan flops, 4 buffers
    * - ``clk_core`` insertion at SS, mean over all registers (own clock report)
-     - 383.9 ps
-     - 383.9 ps
-     - 383.9 ps
+     - 392.9 ps
+     - 392.9 ps
+     - 392.9 ps
    * - ``clk_core`` insertion at FF, mean
-     - 222.2 ps
-     - 222.2 ps
-     - 222.2 ps
+     - 228.5 ps
+     - 228.5 ps
+     - 228.5 ps
    * - Port registers' worst distance from that mean, SS / FF
-     - 10.4 / 19.1 ps
-     - 10.5 / 19.1 ps
-     - 10.5 / 19.1 ps
-   * - Worst hold, SS / FF (sign-off, release run r18)
-     - +7.2 / +9.8 ps
-     - +7.0 / +9.7 ps
-     - +7.6 / +9.6 ps
+     - 12.5 / 21.0 ps
+     - 12.5 / 21.0 ps
+     - 12.5 / 21.0 ps
+   * - Worst hold, SS / FF (sign-off, run base-10)
+     - +9.8 / +2.5 ps
+     - +8.8 / +2.5 ps
+     - +9.1 / +2.5 ps
    * - Scan chain lengths (chains 0 to 7, chain 8)
-     - 1,607 to 1,608, 120
+     - 1,607 to 1,608, 121
      - as base
-     - chain 4 has 1,609
+     - chain 5 has 1,610
    * - Hand-off views
      - ``views/base``
      - ``views/eco1``
@@ -285,6 +286,6 @@ Software tells them apart by ``ID`` bits 5:4 (:doc:`interface`).
 Each ECO is a script on the routed database of the revision before it, so
 ECO 2 holds both changes, and ``make signoff`` builds and signs off all
 three from a clean checkout. The hold left for the bridge's flat timing is
-thinnest on the same paths in every revision (a gaze port input at SS, a
-scan input at FF), none of them touched by an ECO.
+thinnest on the same paths in every revision (scan inputs at SS and FF),
+none of them touched by an ECO.
 

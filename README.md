@@ -56,9 +56,9 @@ finding or a failing test.
 
 | Revision | Change | ID | Start | Record |
 |---|---|---|---|---|
-| base | none | 0x4650_0102 | the RTL | r14, r15, r18 |
-| ECO 1 | end-of-line guard in the rate controller (`eco/eco1.patch`, `eco/eco1.tcl`) | 0x4650_0112 | base's final database | r16, r18 |
-| ECO 2 | sticky `GUARD` flag on the register port (`eco/eco2.patch`, `eco/eco2.tcl`) | 0x4650_0132 | ECO 1's final database | r17, r18 |
+| base | none | 0x4650_0102 | the RTL | r14, r15, r18; base-10: r22 |
+| ECO 1 | end-of-line guard in the rate controller (`eco/eco1.patch`, `eco/eco1.tcl`) | 0x4650_0112 | base's final database | r16, r18; base-10: r22 |
+| ECO 2 | sticky `GUARD` flag on the register port (`eco/eco2.patch`, `eco/eco2.tcl`) | 0x4650_0132 | ECO 1's final database | r17, r18; base-10: r22 |
 
 `doc/interface.rst` gives the register map of each revision and
 `doc/integration.rst` what the bridge needs for each.
