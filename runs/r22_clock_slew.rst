@@ -119,8 +119,12 @@ flow).
 The views of the three revisions were copied from the build into the
 clone's ``views/`` before ``make signoff SIGNOFF_FLAGS=--record`` started,
 so ``rebuilt`` compared this build's views with the files that commit
-3bfd7cb holds; no clean-checkout build has yet shown that make rebuilds
-them. The stages before the split were built in run base-9 (r21).
+3bfd7cb holds. A second clone (commit 6a314a9) with base-9's build folder
+up to the timing ECO then ran ``make views``, ``make eco1-layout`` and
+``make eco2-layout`` again: all twelve views came out byte-equal to the
+committed ones, so the split stage and everything after it repeat. The
+stages before the split were built in run base-9 (r21); no clean-checkout
+build of them has run since.
 
 .. code-block:: text
 

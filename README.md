@@ -150,7 +150,11 @@ SIGNOFF_FLAGS=--record` ended SIGNOFF PASS for the base (29 passed), ECO 1
 `enc_ready` port path that base-9 ended on (+0.04 ps there), and hold at FF
 at +2.5 ps. The flow had read that port path 7 ps better than sign-off,
 because its sessions read the SDC before the SPEF (open items). The own
-checks pass on all three but the `clk_core` skew at FF (32.0 ps).
+checks pass on all three but the `clk_core` skew at FF (32.0 ps). A second
+clone with base-9's stages to the timing ECO built the split, finish, views
+and both ECO layouts again, and all twelve views came out byte-equal to the
+committed ones; the earlier stages have not been rebuilt from a clean
+checkout since base-9.
 
 The locked limits changed after release 1.0: they no longer add `macro_mw`
 to the SRAM model's own 3.0 mW, so power and IR drop now count each SRAM at
