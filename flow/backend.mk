@@ -75,14 +75,15 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
 	         cat $(FLOW_DIR)/reports/eco_timing.txt'
 
 # Net split where a pin still misses its slew limit, clock drivers resized
-# where a clock pin's slew at TT is over the target, and delay cells where
+# where a clock pin's slew at TT is over the target or clk_core's spread at
+# SS or FF is over the skew target, and delay cells where
 # hold is under its margin: new and resized cells, and only the changed nets
 # routed again around the held wires of all others
 $(FLOW_DIR)/7_split.odb: $(FLOW_DIR)/7_eco.odb FORCE
 	@STAGE_KEY="$(FLOW_ECO)" $(STAGE) $(FLOW_DIR)/7_split.hash $@ \
 	  $< $(FLOW_DIR)/7_eco.spef flow/split.tcl flow/hold_margins.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
 	  sh -c 'rm -f $(FLOW_DIR)/reports/split.txt $(FLOW_DIR)/7_split_extra.txt $(FLOW_DIR)/7_split_hold_*.txt $(FLOW_DIR)/7_split_setup_ss.txt $(FLOW_DIR)/7_split_clock.txt $(FLOW_DIR)/reports/split_check_*.rpt; \
-	         for step in find clock hold_ss hold_ff edit; do \
+	         for step in find clock skew hold_ss hold_ff edit; do \
 	           SPLIT_STEP=$${step%_*} SPLIT_CORNER=$${step#hold_} $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_$$step.log 2>&1 || \
 	             { tail -20 $(FLOW_DIR)/7_split_$$step.log; exit 1; }; done; \
 	         for round in 1 2 3 4; do \

@@ -31,6 +31,9 @@ source flow/hold_margins.tcl
 #   find     SS and FF: the nets with a pin over its slew limit
 #   clock    TT: the buffers that drive a clock pin over the clock slew
 #            target, and the size that each is given
+#   skew     SS and FF: the clock step's sizes applied, then the buffers
+#            that drive the latest clk_core register while the spread is
+#            over the skew target, and a larger size for each
 #   hold     SS alone, then FF alone: the endpoints under the hold margin
 #   edit     the clock buffers resized and placed again near their old
 #            place, the buffers placed at the centres of their load groups,
@@ -81,6 +84,20 @@ set split_setup_margin_ps 5.0
 set clock_slew_limit_ps 60.0
 set clock_slew_target_ps 52.0
 set clock_drive_ladder {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+# The flow's clock report holds the spread of clk_core's register arrivals
+# to 30 ps at SS and at FF. The timing ECO's balance swaps flavours only, so
+# a leaf whose driver and the cells above it are SL already stays late. On
+# run base-10 one leaf of the free registers' tree (clknet_leaf_25: BUFx8 SL
+# behind two SL buffers, 32 loads) held the latest arrival at both corners,
+# 249.5 ps at FF against the earliest register's 217.4 ps (32.0 ps); with a
+# BUFx12f the same wires gave an estimate of 28.3 ps. The skew step takes
+# the latest register's net at the corner with the wider spread and gives
+# its buffer driver the ladder's size that narrows the spread most, at least
+# by clock_skew_gain_ps, up to clock_skew_nets nets. Its target keeps 2 ps
+# for the new routes of the drivers' nets.
+set clock_skew_target_ps 28.0
+set clock_skew_gain_ps 0.5
+set clock_skew_nets 4
 # Site search around a load group's centre (um)
 set search_dx 4.0
 set search_dy 3.0
@@ -771,7 +788,53 @@ proc net_sink_slew {net} {
   return $worst
 }
 
-# The clock drivers that the clock step resized: {net inst old new}
+# Spread of clk_core's register arrivals: {corner {low high latest_pin}}
+# at each loaded corner named (ps)
+proc clock_spread {{loaded {ss ff}}} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  if {![dict size $pins]} {
+    error "split: no propagated clk_core arrival at a register"
+  }
+  set result [dict create]
+  foreach corner $loaded {
+    set low ""
+    set high ""
+    set latest ""
+    dict for {pin corners} $pins {
+      set arrival [expr {[dict get $corners $corner] * 1e12}]
+      if {$low eq "" || $arrival < $low} {
+        set low $arrival
+      }
+      if {$high eq "" || $arrival > $high} {
+        set high $arrival
+        set latest $pin
+      }
+    }
+    dict set result $corner [list $low $high $latest]
+  }
+  return $result
+}
+
+# The wider of the two corners' spreads (ps)
+proc spread_of {spread} {
+  set worst 0.0
+  dict for {corner row} $spread {
+    lassign $row low high
+    set worst [expr {max($worst, $high - $low)}]
+  }
+  return $worst
+}
+
+proc spread_line {spread} {
+  set line ""
+  dict for {corner row} $spread {
+    lassign $row low high
+    append line [format " %s %.1f to %.1f ps (%.1f);" $corner $low $high [expr {$high - $low}]]
+  }
+  return [string trimright $line ";"]
+}
+
+# The clock drivers that the clock and skew steps resized: {net inst old new}
 proc read_clock_resizes {} {
   set rows {}
   if {![file exists $::run_dir/7_split_clock.txt]} {
@@ -893,6 +956,112 @@ switch -- $step {
     }
     close $channel
     note "clock tt: [dict size $slews] clock nets, $over with a pin over $clock_slew_limit_ps ps, $resized drivers resized for the target of $clock_slew_target_ps ps"
+  }
+  skew {
+    # clk_core's spread at SS and FF with the clock step's sizes; the
+    # latest register's driver resized while the spread is over the target.
+    # Clock latency through buffers needs both corners' delays only, so
+    # both are loaded at once, as in the timing ECO's balance.
+    if {$::env(FLOW_ECO) eq "0"} {
+      note "FLOW_ECO=0: no clock driver is resized for skew"
+      exit
+    }
+    read_db $run_dir/7_eco.odb
+    read_corner_libs
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FUNC)
+    foreach corner {ss ff} {
+      read_spef -corner $corner $run_dir/7_eco.spef
+    }
+    set block [ord::get_db_block]
+    # Rows of the clock step, kept whole, by net
+    set rows [dict create]
+    set order {}
+    set channel [open $run_dir/7_split_clock.txt]
+    set header ""
+    foreach line [split [read $channel] \n] {
+      if {[string match "#*" $line]} {
+        set header $line
+        continue
+      }
+      if {[string trim $line] eq ""} continue
+      dict set rows [lindex $line 0] $line
+      lappend order [lindex $line 0]
+      replace_cell [get_cells [lindex $line 1]] [lindex $line 3]
+    }
+    close $channel
+    if {$header eq ""} {
+      error "split: 7_split_clock.txt has no header: the clock step has not run"
+    }
+    set spread [clock_spread]
+    note "skew before:[spread_line $spread] (target $clock_skew_target_ps ps)"
+    set count 0
+    while {$count < $clock_skew_nets && [spread_of $spread] > $clock_skew_target_ps} {
+      set corner ss
+      lassign [dict get $spread ss] low high
+      lassign [dict get $spread ff] ff_low ff_high
+      if {$ff_high - $ff_low > $high - $low} {
+        set corner ff
+      }
+      set pin [lindex [dict get $spread $corner] 2]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        note "skew: [get_full_name $pin] is latest at $corner and its net [$net getName] has no cell driver; stopped"
+        break
+      }
+      set current [[$driver getMaster] getName]
+      if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} $current -> size flavour] || [lsearch -exact $clock_drive_ladder $size] < 0} {
+        note "skew: [get_full_name $pin] is latest at $corner; its driver [$driver getName] ($current) is no buffer of the ladder; stopped"
+        break
+      }
+      set before [spread_of $spread]
+      set best ""
+      set best_spread $before
+      foreach larger [lrange $clock_drive_ladder [expr {[lsearch -exact $clock_drive_ladder $size] + 1}] end] {
+        set master ${larger}_ASAP7_75t_$flavour
+        replace_cell [get_cells [$driver getName]] $master
+        set trial [clock_spread]
+        note [format "  skew trial: %s as %s:%s" [$driver getName] $master [spread_line $trial]]
+        if {[spread_of $trial] < $best_spread - $clock_skew_gain_ps} {
+          set best $master
+          set best_spread [spread_of $trial]
+        }
+      }
+      if {$best eq ""} {
+        replace_cell [get_cells [$driver getName]] $current
+        note [format "skew: %s is latest at %s; no larger size of %s narrows the spread by %.1f ps; stopped" \
+          [get_full_name $pin] $corner [$driver getName] $clock_skew_gain_ps]
+        break
+      }
+      replace_cell [get_cells [$driver getName]] $best
+      set spread [clock_spread]
+      set name [$net getName]
+      if {[dict exists $rows $name]} {
+        set row [dict get $rows $name]
+        dict set rows $name [concat [lrange $row 0 2] [list $best] [lrange $row 4 end] \
+          [list skew $corner [format %.1f $before] [format %.1f [spread_of $spread]]]]
+      } else {
+        dict set rows $name [list $name [$driver getName] $current $best - - \
+          skew $corner [format %.1f $before] [format %.1f [spread_of $spread]]]
+        lappend order $name
+      }
+      note [format "skew: %s is latest at %s; %s from %s to %s; spread %.1f to %.1f ps" \
+        [get_full_name $pin] $corner [$driver getName] $current $best $before [spread_of $spread]]
+      incr count
+    }
+    note "skew after $count resized:[spread_line $spread] (estimate on the routed wires)"
+    set channel [open $run_dir/7_split_clock.txt w]
+    puts $channel "$header; rows of the skew step end in: skew, the corner, the wider spread before and after (ps)"
+    foreach name $order {
+      puts $channel [dict get $rows $name]
+    }
+    close $channel
   }
   hold {
     # Hold needs the clock latency of one corner, so each corner has a
@@ -1258,6 +1427,8 @@ switch -- $step {
       }
       exit
     }
+    lassign [dict get [clock_spread $corner] $corner] low high
+    note [format "after the split %s: clk_core registers' arrivals %.1f to %.1f ps (%.1f)" $corner $low $high [expr {$high - $low}]]
     set_case_analysis 0 [get_ports scan_en]
     set setup [sta::worst_slack -scene $corner -max]
     set hold_func [sta::worst_slack -scene $corner -min]
