@@ -78,7 +78,8 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
 # where a clock pin's slew at TT is over the target or clk_core's spread at
 # SS or FF is over the skew target, and delay cells where
 # hold is under its margin: new and resized cells, and only the changed nets
-# routed again around the held wires of all others
+# routed again around the held wires of all others; then faster flavours on
+# paths under the setup margin at SS where hold at FF allows
 $(FLOW_DIR)/7_split.odb: $(FLOW_DIR)/7_eco.odb FORCE
 	@STAGE_KEY="$(FLOW_ECO)" $(STAGE) $(FLOW_DIR)/7_split.hash $@ \
 	  $< $(FLOW_DIR)/7_eco.spef flow/split.tcl flow/hold_margins.tcl $(FLOW_OPENROAD) $(FLOW_SDC) /opt/signoff/sdc.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl -- \
@@ -95,6 +96,9 @@ $(FLOW_DIR)/7_split.odb: $(FLOW_DIR)/7_eco.odb FORCE
 	         test $$status -eq 0 || { tail -20 $(FLOW_DIR)/7_split_check_$$round.log; exit 1; }; \
 	         SPLIT_STEP=extract $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_extract.log 2>&1 || \
 	           { tail -20 $(FLOW_DIR)/7_split_extract.log; exit 1; }; \
+	         for corner in ff ss; do \
+	           SPLIT_STEP=setup SPLIT_CORNER=$$corner $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_setup_$$corner.log 2>&1 || \
+	             { tail -20 $(FLOW_DIR)/7_split_setup_$$corner.log; exit 1; }; done; \
 	         SPLIT_STEP=report SPLIT_CORNER=ss $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_ss.log 2>&1 & ss=$$!; \
 	         SPLIT_STEP=report SPLIT_CORNER=tt $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_tt.log 2>&1 & tt=$$!; \
 	         SPLIT_STEP=report SPLIT_CORNER=ff $(OPENROAD) flow/split.tcl > $(FLOW_DIR)/7_split_report_ff.log 2>&1; status=$$?; \

@@ -44,6 +44,9 @@ source flow/hold_margins.tcl
 #            held nets
 #   check    the router's check of the round's result, every net regular
 #   extract  extraction, in a session whose database is not written
+#   setup    FF alone: each cell's hold slack; then SS alone: endpoints
+#            under the setup margin get faster flavours where FF hold
+#            allows
 #   report   SS, FF and TT, each alone: timing and slew after the split,
 #            and at TT the clock pins' slew
 
@@ -70,6 +73,16 @@ set hold_cell_ps 8.0
 # the cells would leave less than the timing ECO's 5 ps of setup.
 set hold_cell_ss_ps 32.0
 set split_setup_margin_ps 5.0
+# Setup after the split. The skew step's larger drivers bring their
+# registers' clocks earlier, and no later stage repairs setup: on run
+# base-10's database, leaf 25's BUFx12f took the gaze port registers' setup
+# at SS from +3.1 to -12.6 ps, while their hold at FF kept +77.5 ps behind
+# three hold buffers. So once the split is routed and extracted, each
+# endpoint under split_setup_margin_ps at SS gets the cells of its worst
+# path one flavour faster, in path order, where the paths through the cell
+# kept split_swap_hold_reserve_ps of hold at FF (timed on the same database
+# in a session of its own, scan_en free). A swap moves no wire.
+set split_swap_hold_reserve_ps 20.0
 # Sign-off holds the slew at every clock pin to 60 ps at TT, where the
 # library's own limit and the SDC's bind nowhere near. A clock net with a
 # sink over the target at TT gets its buffer driver resized up the ladder,
@@ -135,6 +148,65 @@ proc load_timing {db spef corner} {
   read_sdc $::env(SDC_FUNC)
   read_spef -corner $corner $run_dir/$spef
   set block [ord::get_db_block]
+}
+
+# The same with the parasitics read ahead of the SDC, as sign-off reads
+# them: the SDC's helper then picks the register from which the port budgets
+# count on the extracted clock arrivals. (Read after the SDC, the routed
+# enc_valid_q port path of run base-9 showed +7.4 ps of setup at SS where
+# sign-off showed +0.04.)
+proc load_timing_signoff {db spef corner} {
+  global block run_dir
+  read_db $run_dir/$db
+  read_one_corner $corner
+  set ::clock_tree_built 1
+  read_spef -corner $corner $run_dir/$spef
+  read_sdc $::env(SDC_FUNC)
+  set block [ord::get_db_block]
+}
+
+# Threshold flavour one step faster, on the same outline; 1 if swapped
+proc flavour_faster {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+    return 0
+  }
+  set new [[ord::get_db] findMaster ${base}[dict get {R L L SL} $vt]]
+  if {$new eq "NULL"} {
+    return 0
+  }
+  if {[$new getWidth] != [[$inst getMaster] getWidth] || [$new getHeight] != [[$inst getMaster] getHeight]} {
+    error "split: $master and [$new getName] differ in outline"
+  }
+  $inst swapMaster $new
+  return 1
+}
+
+# Worst slack of the paths through a cell's outputs (ps)
+proc cell_output_slack {inst min_max} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_$min_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# A cell that drives a clock net
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Every shape of a net's routed wire: {layer xmin ymin xmax ymax via}
@@ -1400,9 +1472,94 @@ switch -- $step {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $run_dir/7_split.spef
   }
+  setup {
+    set corner $::env(SPLIT_CORNER)
+    if {$::env(FLOW_ECO) eq "0"} {
+      note "FLOW_ECO=0: no setup swaps at $corner"
+      exit
+    }
+    load_timing_signoff 7_split.odb 7_split.spef $corner
+    if {$corner eq "ff"} {
+      # Hold through each cell at FF, in both modes
+      unset_case_analysis [get_ports scan_en]
+      set channel [open $run_dir/7_split_hold_ff_cells.txt w]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        puts $channel [list [$inst getName] [cell_output_slack $inst min]]
+      }
+      close $channel
+      note [format "setup ff: hold %.1f ps at ff, cells' hold written" [sta::worst_slack -scene $corner -min]]
+      exit
+    }
+    set hold_ff [dict create]
+    set channel [open $run_dir/7_split_hold_ff_cells.txt]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] == 2} {
+        dict set hold_ff {*}$line
+      }
+    }
+    close $channel
+    if {![dict size $hold_ff]} {
+      error "split: 7_split_hold_ff_cells.txt holds no cell"
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    note [format "setup ss before the swaps: %.1f ps" [sta::worst_slack -scene $corner -max]]
+    set swaps {}
+    for {set pass 1} {$pass <= 4} {incr pass} {
+      set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max [expr {$split_setup_margin_ps - 0.001}] -sort_by_slack]
+      if {![llength $ends]} break
+      # Path ends die with the first swap, so their cells are listed first
+      set work {}
+      foreach end $ends {
+        set cells {}
+        foreach pin [[$end path] pins] {
+          set name [get_full_name $pin]
+          set slash [string last / $name]
+          if {$slash < 0} continue
+          set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+          if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+          if {[[$inst getMaster] getType] ne "CORE" || [drives_clock $inst]} continue
+          lappend cells $inst
+        }
+        lappend work [list [get_full_name [[$end path] pin]] $cells]
+      }
+      set changed 0
+      foreach item $work {
+        lassign $item endpoint cells
+        set pin [get_pins -quiet $endpoint]
+        if {$pin eq ""} {
+          set pin [get_ports $endpoint]
+        }
+        foreach inst $cells {
+          if {[get_property $pin slack_max] >= $split_setup_margin_ps} break
+          set name [$inst getName]
+          if {![dict exists $hold_ff $name] || [dict get $hold_ff $name] < $split_swap_hold_reserve_ps} continue
+          set master [[$inst getMaster] getName]
+          if {![flavour_faster $inst]} continue
+          lappend swaps [list $name $master [[$inst getMaster] getName] $endpoint]
+          incr changed
+        }
+      }
+      note "setup ss pass $pass: [llength $work] endpoints under $split_setup_margin_ps ps, $changed swaps"
+      if {!$changed} break
+    }
+    set channel [open $reports/split_setup_swaps.txt w]
+    puts $channel "# cell, master, new master, the endpoint it was swapped for"
+    foreach swap $swaps {
+      puts $channel $swap
+    }
+    close $channel
+    note [format "setup ss after %d swaps: %.1f ps" [llength $swaps] [sta::worst_slack -scene $corner -max]]
+    foreach end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+                   -slack_max [expr {$split_setup_margin_ps - 0.001}] -sort_by_slack] {
+      note [format "  setup ss still under the margin: %s %.1f ps" [get_full_name [[$end path] pin]] [get_property [[$end path] pin] slack_max]]
+    }
+    write_db $run_dir/7_split.odb
+  }
   report {
     set corner $::env(SPLIT_CORNER)
-    load_timing 7_split.odb 7_split.spef $corner
+    load_timing_signoff 7_split.odb 7_split.spef $corner
     if {$corner eq "tt"} {
       # Clock-pin slew, which sign-off judges at TT
       set worst 0.0
