@@ -13,7 +13,7 @@ import time
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-SURVIVORS = ["90", "97", "99"]
+SURVIVORS = ["90", "97", "99", "109"]
 VARIANTS = ["rtl"] + SURVIVORS + ["control"]
 BUILD_JOBS = 2
 RUN_TIMEOUT = 900
