@@ -35,7 +35,7 @@ static IR-drop limit at SS is shared between the levels, because their drops
 add. The block keeps its own drop, measured from its M9 straps held at the
 supply, within 1.5% of 0.63 V (9.5 mV), so the bridge's grid from its bumps
 to the block's straps must keep its drop within the other 1.5%. Sign-off reads
-0.58% (VDD) and 0.57% (VSS) on every revision of run base-10, with each SRAM
+0.58% (VDD) and 0.57% (VSS) on every revision of run base-11, with each SRAM
 counted at 3 mW from its typical-only model, so the figure is an estimate.
 The worst nodes lie among the largest clock buffers: an SRAM clock repeater
 (VDD) and a leaf driver (VSS) near 65.7 um, 75 to 85 um.
@@ -110,11 +110,12 @@ outside the block leaves 443 ps inside, the least of any port.
 Flat timing of the bridge can read hold inside a block a few picoseconds
 worse than the block alone. The flow keeps 10 ps of hold on data paths and
 3 ps on scan-in links in its own timing, at SS and FF, with delay cells in
-its split stage where the earlier repairs left less. On the layout of run
-base-10 sign-off reads the worst hold in func mode as +2.5 ps at FF, from
-``scan_in[8]`` to ``u_reg_port.wdata_hold[7]/SI``, and +8.8 to +9.8 ps at SS,
-from ``scan_in[6]`` to ``u_line_packer.write_addr[0]/SI``; the worst data
-path at FF has +13.7 ps (``u_zone_map.beat_3[65]/D``). A bridge whose flat
+its split stage where the earlier repairs left less. On the layouts of run
+base-11 sign-off reads the worst hold in func mode as +2.5 ps at FF, from
+``scan_in[8]`` to ``u_reg_port.wdata_hold[7]/SI``, and +9.1 to +12.0 ps at
+SS, from ``scan_in[6]`` to ``u_line_packer.write_addr[0]/SI``; on the base,
+a session at FF alone with ``scan_en`` at 0 reads the worst data path at
++14.1 ps (``u_reg_port.addr_hold[0]/D``). A bridge whose flat
 hold analysis reads the block more than about 2 ps worse than the block
 alone should check the scan inputs first.
 
@@ -184,31 +185,31 @@ number with the latency in it cannot follow. The reference arrivals were:
      - ``clk_reg`` reference arrival, late / early (ps)
    * - Base
      - SS
-     - 421.0 / 364.7
+     - 421.7 / 364.0
      - 159.9 / 135.4
    * - Base
      - TT
-     - 308.0 / 267.0
+     - 307.8 / 267.0
      - 114.0 / 99.0
    * - Base
      - FF
-     - 243.9 / 213.1
+     - 244.3 / 212.6
      - 90.0 / 77.2
    * - ECO 1
      - SS
-     - 422.0 / 363.8
+     - 418.7 / 366.9
      - 159.9 / 135.4
    * - ECO 1
      - TT
-     - 307.9 / 267.1
+     - 307.9 / 267.0
      - 114.0 / 99.0
    * - ECO 1
      - FF
-     - 244.1 / 212.8
+     - 244.7 / 212.2
      - 90.0 / 77.2
    * - ECO 2
      - SS
-     - 421.7 / 364.1
+     - 421.4 / 364.3
      - 159.9 / 135.4
    * - ECO 2
      - TT
@@ -216,10 +217,10 @@ number with the latency in it cannot follow. The reference arrivals were:
      - 114.0 / 99.0
    * - ECO 2
      - FF
-     - 244.5 / 212.4
+     - 244.0 / 212.9
      - 90.0 / 77.2
 
-These are func mode's, from the final databases of run base-10 (``runs/r22_clock_slew.rst``); the reference register itself can differ between revisions where several lie equally near the mean. Shift mode's are in each revision's ``port_delays_shift_CORNER.txt``.
+These are func mode's, from the final databases of run base-11 (``runs/r23_skew.rst``); the reference register itself can differ between revisions where several lie equally near the mean. Shift mode's are in each revision's ``port_delays_shift_CORNER.txt``.
 
 Each timing model is written in a session of its own, with only its corner
 loaded, because with several loaded the fast model takes the slow
@@ -255,21 +256,21 @@ Software tells them apart by ``ID`` bits 5:4 (:doc:`interface`).
      - 36 logic cells
      - 5 logic cells, 2 scan flops, 4 buffers
    * - ``clk_core`` insertion at SS, mean over all registers (own clock report)
-     - 392.9 ps
-     - 392.9 ps
-     - 392.9 ps
+     - 392.8 ps
+     - 392.8 ps
+     - 392.8 ps
    * - ``clk_core`` insertion at FF, mean
      - 228.5 ps
      - 228.5 ps
      - 228.5 ps
    * - Port registers' worst distance from that mean, SS / FF
-     - 12.5 / 21.0 ps
-     - 12.5 / 21.0 ps
-     - 12.5 / 21.0 ps
-   * - Worst hold, SS / FF (sign-off, run base-10)
-     - +9.8 / +2.5 ps
-     - +8.8 / +2.5 ps
+     - 11.8 / 14.4 ps
+     - 11.8 / 14.4 ps
+     - 11.8 / 14.4 ps
+   * - Worst hold, SS / FF (sign-off, run base-11)
      - +9.1 / +2.5 ps
+     - +12.0 / +2.5 ps
+     - +9.4 / +2.5 ps
    * - Scan chain lengths (chains 0 to 7, chain 8)
      - 1,607 to 1,608, 121
      - as base

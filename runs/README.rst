@@ -348,13 +348,24 @@ it.
      - 0
      - 10,975
      - r22_clock_slew.rst
+   * - base-11
+     - 84a6e5a (base-9's stages to the timing ECO)
+     - sign-off of base, ECO 1 and ECO 2 (SIGNOFF PASS each)
+     - 55,784
+     - +5.1
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 10,975
+     - r23_skew.rst
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 1771487, whose RTL every run from base-2 to
 base-6 uses. Base-7 uses the register-port change of f584442, and base-8
-and base-9 and base-10 that of 452435f (r20 to r22).
+and base-9 to base-11 that of 452435f (r20 to r23).
 With the tree of commit 81f5660's script on the base-2 placement, its
 netlist passes the sign-off command's
 ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings`` and ``gatesim``,
@@ -377,8 +388,8 @@ routed, and signed off (SIGNOFF PASS); its layout is the signed-off one. ``base_
 ``flow/place_image.py`` and reduced to 640 pixels: SRAMs in grey, the soft
 blockages over the channels in yellow, standard cells in blue and green.
 
-``base7_units.png`` and ``base10_units.png`` are the final layouts of base-7
-and base-10 with their placed cells coloured by unit and the SRAMs outlined
+``base7_units.png`` and ``base11_units.png`` are the final layouts of base-7
+and base-11 with their placed cells coloured by unit and the SRAMs outlined
 and named, drawn by ``flow/unit_image.py`` (``make unit-image``).
 
 ``base4_route.png`` is the routed layout of base-4 and ``base_route.png``
