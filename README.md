@@ -151,7 +151,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make cts global-route route eco split finish views` | clock tree (the tree in one session, `6_tree.odb`; then in another the scan chains ordered by clock leaf, `6_scan_chains.txt`, and timing repair with hold margins by path kind, `flow/hold_margins.tcl`), global route with one repair, detailed routing (at `FLOW_ROUTE_THREADS`, 12, and alone on the machine: about 35 GB), timing ECO on the routed database (threshold-flavour swaps only, one corner a session), split of any net still over its slew limit, a larger driver for any clock net with a clock pin over 52 ps at TT and for the net of the latest `clk_core` register while the spread at SS or FF is over 28 ps, and a delay cell ahead of each endpoint under its hold margin (10 ps, 3 ps on scan-in links; new and resized cells, and only the changed nets routed again around the held wires of all others), then faster flavours on paths under 5 ps of setup at SS where the cell keeps 20 ps of hold at FF, fill with the power grid's via-stack rework and GDS, and hand-off views with SS, TT and FF timing models, one checkpoint a stage (`FLOW_ECO=0` keeps the routed database as it is) |
 | `make hold-survey FLOW_RUN=base CHECK_STAGE=8_final` | hold and delay cells by master, ahead of scan inputs or data pins, and each scan-in link's clock arrivals and hold slack with and without its cells, at FF and SS (a measurement) |
 | `make unit-image FLOW_RUN=base` | the layout picture: placed cells by unit, SRAMs outlined and named |
-| `make survivors` | the sign-off's three surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
+| `make survivors` | the sign-off's four surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
 | `make signoff` | every base stage from a clean checkout to the views, then `scripts/signoff_all.sh`: the sign-off command on the base, ECO 1 built on the base's final database and ECO 2 on ECO 1's, each signed off (one sign-off command at a time) and each final layout's own checks with the base's bad cases; fails if any part fails. `SIGNOFF_FLAGS=--release` adds the release bars (about 5 h 40 min here) |
 | `make eco1-layout`, `make eco2-layout` | a functional ECO on the routed database before it: the patched RTL's synthesis for the equivalence check, the ECO stage (`flow/functional_eco.tcl` with its table in `eco/`), fill, GDS and views in `build/flow/eco1` or `eco2` |
 | `make port-delays FLOW_RUN=base` (or `eco1`, `eco2`) | each mode's hand-off SDC with the port delays that the sign-off helper resolves to, at SS, TT and FF, each checked against the block's SDC (`make port-delays-bad` shows the check failing) |
