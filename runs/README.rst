@@ -359,13 +359,24 @@ it.
      - 0
      - 10,975
      - r23_skew.rst
+   * - release 1.1 (base, eco1, eco2)
+     - 7323522, fresh clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - all three revisions to GDS and views, each SIGNOFF PASS with the release bars, every own check passing
+     - 55,784 / 55,615 / 55,724
+     - +5.1 / +5.0 / +5.0
+     - 0
+     - +2.5 / +2.5 / +2.5
+     - 0
+     - 0 router markers
+     - 10,975 (base)
+     - r24_release.rst
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 1771487, whose RTL every run from base-2 to
 base-6 uses. Base-7 uses the register-port change of f584442, and base-8
-and base-9 to base-11 that of 452435f (r20 to r23).
+and base-9 to base-11 and release 1.1 that of 452435f (r20 to r24).
 With the tree of commit 81f5660's script on the base-2 placement, its
 netlist passes the sign-off command's
 ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings`` and ``gatesim``,

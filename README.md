@@ -18,20 +18,19 @@ it. All three carry the register port's reset mend (RTL of 452435f), so a
 reset inside the capture window of an access edge neither acknowledges a
 read with stale data nor repeats an access; `make reset-reach` checks it.
 
-**The three revisions are not signed off yet.** The project's rule is one
+**Release 1.1 signs off the three revisions.** The project's rule is one
 `make signoff` from a clean checkout that ends SIGNOFF PASS at every level.
-Run base-11 (commit 84a6e5a's flow, `runs/r23_skew.rst`) gave SIGNOFF PASS
-for the base, ECO 1 and ECO 2 with every own check of each final layout
-passing, and its views and recorded figures are committed; but its stages
-up to the timing ECO are run base-9's, built from the same scripts (a clean
-clone rebuilt them through global route and matched them), and its
-`rebuilt` check compared each revision's views with copies of themselves.
-The clean-checkout run, `make signoff SIGNOFF_FLAGS=--release` of the commit
-that holds this README (about 5 h 40 min here), is the next step; until it
-passes, the table below is that development run's.
+Commit 7323522 did so with `SIGNOFF_FLAGS=--release` from a fresh clone
+and an empty build folder (run r24, `runs/r24_release.rst`; 4 h 16 min
+here): SIGNOFF PASS for the base, ECO 1 and ECO 2, with `lock`, `rebuilt`
+and `record` passing in each, and every own check of each final layout
+passing. The views it built are byte-equal to the committed ones, and its
+figures equal those of development run base-11 (`runs/r23_skew.rst`). The
+table by revision below is printed from r24, and the detailed tables name
+the run of each figure. Nothing is pending in `signoff/pending`.
 
 Release 1.0 (commit 686aedc, run r18, `runs/r18_release.rst`) was signed
-off by that rule but carries the reset hazard, and is withdrawn.
+off by the same rule but carries the reset hazard, and is withdrawn.
 
 The flow takes the RTL through a clock tree that clocks every SRAM ahead of
 its registers, detailed routing (0 router markers), a timing ECO of
@@ -51,9 +50,9 @@ command's DRC judges a sample of the die's windows (below).
 
 | Revision | Change | ID | Start | Record |
 |---|---|---|---|---|
-| base | none | 0x4650_0102 | the RTL | r23 |
-| ECO 1 | end-of-line guard in the rate controller (`eco/eco1.patch`, `eco/eco1.tcl`) | 0x4650_0112 | base's final database | r23 |
-| ECO 2 | sticky `GUARD` flag on the register port (`eco/eco2.patch`, `eco/eco2.tcl`) | 0x4650_0132 | ECO 1's final database | r23 |
+| base | none | 0x4650_0102 | the RTL | r23, r24 |
+| ECO 1 | end-of-line guard in the rate controller (`eco/eco1.patch`, `eco/eco1.tcl`) | 0x4650_0112 | base's final database | r23, r24 |
+| ECO 2 | sticky `GUARD` flag on the register port (`eco/eco2.patch`, `eco/eco2.tcl`) | 0x4650_0132 | ECO 1's final database | r23, r24 |
 
 `doc/interface.rst` gives the register map of each revision and
 `doc/integration.rst` what the bridge needs for each. The base's RTL,
@@ -62,16 +61,16 @@ finding or a failing test, given in the commit message.
 
 ## Targets
 
-### Run base-11, by revision
+### Release 1.1 (run r24), by revision
 
-Run base-11 of r23, `scripts/signoff_all.sh` with
-`SIGNOFF_FLAGS=--record` on the flow of commit 84a6e5a, printed from its
-sign-off reports and own-check files by `scripts/release_table.py`.
+Run r24, `make signoff SIGNOFF_FLAGS=--release` of commit 7323522 from a
+clean checkout, printed from its sign-off reports and own-check files by
+`scripts/release_table.py`.
 
 | Target | Limit | base | ECO 1 | ECO 2 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Sign-off checks | all pass | 29 passed, 5 N/A | 30 passed, 4 N/A | 30 passed, 4 N/A |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (--release) | SIGNOFF PASS (--release) | SIGNOFF PASS (--release) |
+| Sign-off checks | all pass | 30 passed, 4 N/A | 31 passed, 3 N/A | 31 passed, 3 N/A |
 | Change against the start (sign-off `frozen`) | at most 300 added, 1,000 moved | none | 36 added, 0 moved, 0 resized; 62 nets rerouted | 11 added, 0 moved, 0 resized; 30 nets rerouted |
 | `clk_core` setup slack, func (ps) | >= 0 at 943 ps | +5.1 SS, +132.4 TT, +191.4 FF | +5.0 SS, +132.4 TT, +191.0 FF | +5.0 SS, +132.3 TT, +191.7 FF |
 | Hold slack, func (ps) | >= 0 | +2.5 FF, +10.2 TT, +9.1 SS | +2.5 FF, +10.2 TT, +12.0 SS | +2.5 FF, +10.3 TT, +9.4 SS |
@@ -95,8 +94,9 @@ sign-off reports and own-check files by `scripts/release_table.py`.
 | Own final-layout checks | all pass | all pass | all pass | all pass |
 
 N/A: `antenna` (the kit has no antenna rules), `levels` (one level),
-`faults` (none planted), `record` (the run recorded its figures) and
-`frozen` in the base. Power and IR drop rest on the SRAMs' typical-only
+`faults` (none planted) and `frozen` in the base. `record` compared each
+revision's figures with `runs/signoff.csv`, recorded by run base-11, and
+passed. Power and IR drop rest on the SRAMs' typical-only
 model, at 3 mW a SRAM: they are estimates. DRC judges 113 of the die's 561
 windows a draw. Sign-off's own clock figures for the base: port registers
 within 14.4 ps of the mean (limit 47.15 ps, 5% of the period) and clock
@@ -104,7 +104,9 @@ slew 54.3 ps at TT (limit 60).
 
 ### The base in detail
 
-Run base-11 unless a row names another run.
+Run base-11 unless a row names another run. Release 1.1 (r24) rebuilt it
+from a clean checkout: its views are byte-equal to base-11's, and every
+figure that the table above shares with this one is equal.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -152,7 +154,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make hold-survey FLOW_RUN=base CHECK_STAGE=8_final` | hold and delay cells by master, ahead of scan inputs or data pins, and each scan-in link's clock arrivals and hold slack with and without its cells, at FF and SS (a measurement) |
 | `make unit-image FLOW_RUN=base` | the layout picture: placed cells by unit, SRAMs outlined and named |
 | `make survivors` | the sign-off's four surviving mutants against the RTL at every output and clock edge, with a control that must differ (about 6 minutes) |
-| `make signoff` | every base stage from a clean checkout to the views, then `scripts/signoff_all.sh`: the sign-off command on the base, ECO 1 built on the base's final database and ECO 2 on ECO 1's, each signed off (one sign-off command at a time) and each final layout's own checks with the base's bad cases; fails if any part fails. `SIGNOFF_FLAGS=--release` adds the release bars (about 5 h 40 min here) |
+| `make signoff` | every base stage from a clean checkout to the views, then `scripts/signoff_all.sh`: the sign-off command on the base, ECO 1 built on the base's final database and ECO 2 on ECO 1's, each signed off (one sign-off command at a time) and each final layout's own checks with the base's bad cases; fails if any part fails. `SIGNOFF_FLAGS=--release` adds the release bars (4 h 16 min in run r24) |
 | `make eco1-layout`, `make eco2-layout` | a functional ECO on the routed database before it: the patched RTL's synthesis for the equivalence check, the ECO stage (`flow/functional_eco.tcl` with its table in `eco/`), fill, GDS and views in `build/flow/eco1` or `eco2` |
 | `make port-delays FLOW_RUN=base` (or `eco1`, `eco2`) | each mode's hand-off SDC with the port delays that the sign-off helper resolves to, at SS, TT and FF, each checked against the block's SDC (`make port-delays-bad` shows the check failing) |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -190,9 +192,6 @@ report, a review finding or a failing test, given in its commit message.
 
 ## Open items
 
-- Clean-checkout sign-off: run base-11 is a development run (Status
-  above). The revisions count as signed off only once `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout of this commit passes.
 - The split stage and the ECO stages route their changed nets with every
   other net held as special wires. The router's own count in that view
   misses corner-spacing markers against held nets, so a check session looks
