@@ -220,7 +220,7 @@ number with the latency in it cannot follow. The reference arrivals were:
      - 244.0 / 212.9
      - 90.0 / 77.2
 
-These are func mode's, from the final databases of run base-11 (``runs/r23_skew.rst``); the reference register itself can differ between revisions where several lie equally near the mean. Shift mode's are in each revision's ``port_delays_shift_CORNER.txt``.
+These are func mode's, from the final databases of run base-11 (``runs/r23_skew.rst``), and release 1.1's (``runs/r24_release.rst``) gave the same; the reference register itself can differ between revisions where several lie equally near the mean. Shift mode's are in each revision's ``port_delays_shift_CORNER.txt``.
 
 Each timing model is written in a session of its own, with only its corner
 loaded, because with several loaded the fast model takes the slow

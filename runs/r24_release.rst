@@ -114,12 +114,21 @@ Every figure equals base-11's (r23). The only differences in the table are
 the verdict's ``--release`` and the check counts: ``record``, N/A in
 base-11 because that run recorded its figures, passes here.
 
+Resolved port delays
+--------------------
+
+After the run, ``make port-delays`` with ``FLOW_RUN`` = ``base``, ``eco1``
+and ``eco2`` on this build (commit 7323522's scripts) wrote each revision's
+resolved hand-off SDC for func and shift at SS, TT and FF from these final
+databases, and all 18 checks passed (22 port groups, worst slack as under
+the block's SDC within 0.2 ps). The func-mode reference arrivals of all
+three revisions equal the ones in ``doc/integration.rst``, which came from
+base-11's final databases. Whether the final databases of the two runs are
+equal was not compared.
+
 What was not run or checked
 ---------------------------
 
-- ``make port-delays`` was not run on this build. Its 18 files passed on
-  base-11's final databases (r23), whose views this run matched byte for
-  byte; that the final databases are equal was not compared.
 - DRC judges 113 of the die's 561 windows a draw (the command's sample);
   this run drew no others.
 - Power and IR drop rest on the SRAMs' typical-only model, at 3 mW a SRAM;
